@@ -5,7 +5,6 @@ module rtx_ahb_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   releasing,
 
   // AHB-Lite slave
   input  logic                   hsel,
@@ -91,9 +90,9 @@ module rtx_ahb_regs
 
   // Take one transfer at a time, with one wait state at least. The reset
   // synchronizer releases the logic two cycles after the pin, so a transfer
-  // that the master starts in those cycles is held with wait states and served
-  // once the reset has ended. While the pin is low, an offered transfer is
-  // dropped after one cycle.
+  // that the master starts in reset is held for two cycles with wait states
+  // and served if the reset has ended by then. While the pin stays low, it is
+  // dropped after the second cycle.
   assign offered = hreadyout & hsel & htrans[1] & hready;
 
   always_ff @(posedge clk) begin
@@ -102,8 +101,8 @@ module rtx_ahb_regs
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
-      held <= offered | (held & releasing);
-      if (offered || (held && releasing)) begin
+      held <= offered;
+      if (offered || held) begin
         state <= BUS_DECODE;
         hreadyout <= 1'b0;
       end

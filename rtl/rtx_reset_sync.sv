@@ -7,7 +7,6 @@ module rtx_reset_sync (
   input  logic hresetn,
   output logic core_rst_n,
   output logic fabric_rst_n,
-  output logic fabric_releasing,
   output logic fabric_core_rst_n,
   output logic core_fabric_rst_n
 );
@@ -55,7 +54,6 @@ module rtx_reset_sync (
 
   assign core_rst_n = core_stage[1];
   assign fabric_rst_n = fabric_stage[1];
-  assign fabric_releasing = fabric_stage[0];
   assign fabric_core_rst_n = fabric_core_stage[1];
   assign core_fabric_rst_n = core_fabric_stage[1];
 

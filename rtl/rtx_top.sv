@@ -57,7 +57,6 @@ module rtx_top
   // Resets
   logic                                core_rst_n;
   logic                                fabric_rst_n;
-  logic                                fabric_releasing;
   logic                                fabric_core_rst_n;
   logic                                core_fabric_rst_n;
 
@@ -131,7 +130,6 @@ module rtx_top
     .hresetn           (hresetn),
     .core_rst_n        (core_rst_n),
     .fabric_rst_n      (fabric_rst_n),
-    .fabric_releasing  (fabric_releasing),
     .fabric_core_rst_n (fabric_core_rst_n),
     .core_fabric_rst_n (core_fabric_rst_n)
   );
@@ -201,7 +199,6 @@ module rtx_top
   rtx_ahb_regs u_ahb_regs (
     .clk           (hclk),
     .rst_n         (fabric_rst_n),
-    .releasing     (fabric_releasing),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),

@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains, the scan enable's buffer tree and the inferred clock gates' test enables are added after the floorplan"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the slave decodes every beat of a burst as a single word transfer, so the burst, protection and lock qualifiers are ignored, and htrans[0] only tells BUSY from IDLE and SEQ from NONSEQ, which are served alike"
+
 # Crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
@@ -50,22 +56,34 @@ from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "u_cfg_bridge.core_r
 reason = "handshake and status bits, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_slice*.irq"]
+reason = "each slice's interrupt is a level from a register in the slice, brought to hclk through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.address", "u_ahb_regs.fabric_region", "u_ahb_regs.fabric_write", "u_ahb_regs.fabric_wdata", "u_cfg_bridge.result_rdata", "u_cfg_bridge.result_error"]
+from = ["u_ahb_regs.fabric_addr", "u_ahb_regs.fabric_region", "u_ahb_regs.fabric_write", "u_ahb_regs.fabric_wdata", "u_cfg_bridge.result_rdata", "u_cfg_bridge.result_error"]
 gated_by = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge"]
-reason = "four-phase handshake: the request and its data are held stable until the acknowledgment returns"
+reason = "four-phase handshake. The access is registered at least two fabric cycles before the request rises and is held until the acknowledgment has come back, and the result is registered with the acknowledgment and held until the request falls. Each side samples the other's bus only while the synchronized request or acknowledgment is high"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-modes = ["func"]
+modes = ["func", "mbist"]
 reason = "the asynchronous reset pins reach only the reset synchronizers"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
-modes = ["shift", "mbist"]
-reason = "the tester holds both resets inactive in the test modes"
+modes = ["shift"]
+reason = "in scan shift every chain flop takes its scan input, and the reset synchronizers are in no chain, so the reset pins move no shifted data"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "mbist"]
+reason = "the slices' scan inputs reach only the scan inputs of their chains' first flops, which scan_en selects, and scan_en is held low outside scan shift, so no scan data is captured in these modes"
 
 # Slices and memories
 [[macro]]
