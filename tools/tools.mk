@@ -32,12 +32,14 @@ gds_merge = $(PYTHON_EXE) scripts/gds_merge.py --def build/$(1)/finish.def --top
   $(if $(4),--allow-empty '$(4)') --out build/$(1)/$(1).gds > build/$(1)/gds.log 2>&1 \
   || { tail -20 build/$(1)/gds.log; exit 1; }; tail -3 build/$(1)/gds.log
 
-# Flat timing of both levels: corner, mode
-flat_timing_log = build/rtx_top/reports/flat_$(2)_$(1).log
-flat_timing = FLOW_BUILD=build/rtx_top FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  laypnr -exit flow/flat_timing.tcl > $(flat_timing_log) 2>&1 || { tail -30 $(flat_timing_log); exit 1; }; \
+# Flat timing of both levels: corner, mode, the top's build folder, the slice's build folder
+# The corner is given in capitals and names the log in small letters.
+flat_timing_log = $(3)/reports/flat_$(2)_$(call corner_tag,$(1)).log
+flat_timing = mkdir -p $(3)/reports && FLOW_BUILD=$(3) FLOW_SLICE_BUILD=$(4) FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit flow/flat_timing.tcl > $(flat_timing_log) 2>&1 || { tail -30 $(flat_timing_log); exit 1; }; \
   if grep -E '$(LAYOUT_UNMATCHED)' $(flat_timing_log); then echo "flat timing: a constraint matches nothing"; exit 1; fi; \
-  grep "^flat timing" $(flat_timing_log)
+  grep -E "^flat timing $(1) $(2): (setup|hold|ran) " $(flat_timing_log) || { tail -30 $(flat_timing_log); exit 1; }
+corner_tag = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 
 # Pictures of a layout from its DEF
 picture = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
