@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl tools/tools.mk
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice gds-slice abstract-slice \
   synth-top floorplan-top place-top cts-top route-top finish-top gds-top abstract-top \
   ci-flow equiv-slice early check-floorplan check-floorplan-fails pictures \
-  ci ci-function FORCE
+  ci ci-function flat-timing FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -191,6 +191,14 @@ route-top: $(TOP)/route.odb
 finish-top: $(TOP)/finish.odb
 gds-top: $(TOP)/rtx_top.gds
 abstract-top: $(TOP)/abstract/rtx_top.lef
+
+# Flat timing of both levels
+# Each corner and mode runs in a session of its own on the final netlists and the
+# parasitics of the top and of each slice copy; the first failure stops the target.
+flat-timing: $(TOP)/finish.v $(SLICE)/finish.v \
+  $(foreach corner,ss tt ff,$(TOP)/spef/rtx_top_$(corner).spef $(SLICE)/spef/rtx_slice_$(corner).spef)
+	@$(foreach corner,SS TT FF,$(foreach mode,func shift mbist,echo "flat timing of $(corner) $(mode)" && \
+	  { $(call flat_timing,$(corner),$(mode),$(TOP),$(SLICE)); } && )) true
 
 # Integration flow
 # The slice through placement; the place stage fails on an unconstrained endpoint, an
