@@ -592,22 +592,26 @@ Power grid
 
 The slice routes signals and power on M1 to M6 and brings its power out as M6 straps. The top routes
 signals on M1 to M7, and M8 and M9 carry power only. The top's grid runs M7, M8 and M9 straps over the
-whole die and drops into the slices' M6 straps. In the east strip the via stacks stand in aligned
-columns, so the crossbar's vertical tracks between them stay continuous.
+whole die and drops into the slices' M6 straps. M8 and M9 carry straps 0.48 um wide every 1.04 um for
+each rail, the widest at which the kit asks only 0.04 um of spacing, so each rail has 46% of each
+layer. Over each slice M7 straps 0.544 um wide alternate between the rails every 1.088 um and meet
+every M6 strap of the slice; a ground strap runs over the slice's middle, where the drop analysis
+feeds part of a hardened block's current in at one node. Outside the slices M7 keeps a pair every
+10.8 um, so the east strip keeps its tracks for the crossbar. The grid keeps a macro halo clear
+round each slice, so that the channels' M5 straps end short of the slices' south-edge pins.
 
 VDD and VSS bumps alternate in both directions on a 50 um grid over the whole die. Along the M9
-straps the grid is centred on the die. Across them each bump is centred over a pair of VDD and VSS
-straps, because the straps repeat every 25 um and a grid centred on the die would put every pad in
-the 20 um gap between pairs. On the die of 394 x 559 um this gives 8 columns by 11 rows, 44 bumps for
-each rail. Each bump is modelled as a 16 um square landing pad that connects only to its own rail's
-M9 strap under it, and the analysis feeds that strap at points every 2 um along the pad. This is an
-assumption of the analysis, not a drawn shape. ``scripts/power_bumps.py`` writes the points from
-the top's layout into the sign-off configuration, so they follow the straps when the grid changes.
+straps the grid is centred on the die. Across them each bump is centred between a VDD and a VSS
+strap. On the die of 394 x 559 um this gives 8 columns by 11 rows, 44 bumps for each rail. Each bump
+is modelled as a 16 um square landing pad that connects only to its own rail's M9 straps under it,
+and the analysis feeds those straps at points every 2 um along the pad. This is an assumption of the
+analysis, not a drawn shape. ``scripts/power_bumps.py`` writes the points from the top's layout into
+the sign-off configuration, so they follow the straps when the grid changes.
 
 The static drop must stay within 3% per rail at 1.25 times the replay-storm power, which is 2.4% at
 the power that is analysed. The drops of the two levels add, so the budget is split as 1.9% for the
 top, from the bumps through M9, M8 and M7 to the slice's M6 straps, and 0.5% for the slice, from its
-M6 straps to the cell rails. At 0.63 V these are 12.0 mV and 3.2 mV. The slice gets the smaller share
+M6 straps to the cell rails. At the typical corner's 0.7 V these are 13.3 mV and 3.5 mV. The slice gets the smaller share
 because its grid is short and dense, while the top carries the whole current over the longer path.
 
 The power workload is the replay storm: every slice restreams full windows to every child while new

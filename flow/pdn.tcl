@@ -47,7 +47,11 @@ if {$flow_level eq "rtx_slice"} {
 
   # Slice pins
   # Each slice brings its grid out as M6 straps, which the die's M7 straps cross.
-  define_pdn_grid -name slices -voltage_domains CORE -macro -cells rtx_slice -halo {0 0 0 0}
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells rtx_slice -halo $pdn_slice_halo
+  if {[info exists pdn_slice_strap_m7]} {
+    add_pdn_stripe -grid slices -layer M7 {*}$pdn_slice_strap_m7
+    add_pdn_connect -grid slices -layers {M7 M8}
+  }
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 }
 pdngen

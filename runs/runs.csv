@@ -38,3 +38,21 @@ idle-power-0,engine,metrics,,,,,,,,,4ad71af,idle 1.304 mW against storm 63.97 mW
 ir-sum-0,engine,metrics,,,,,,,,,4ad71af,summed static drop top plus slice at 1.25 x storm 5.43% worst (VSS slice 4) on the placed 339 um top before routing; estimate with the platform's resistances
 idle-power-1,engine,metrics,,,,,,,,,88c0f4a,idle 11.693 mW against storm 104.180 mW standard-cell power (11.2%) on the routed netlists with clock trees at TT; every cell pin annotated from the gate-level testbench run
 top-signoff-0,rtx_top,signoff,,,,,2,114289,,,9d55eaf,whole run partly reported: size structure fail; crossings and timing checks stopped on the scan_in[32] double input delay (fixed in 88c0f4a); power grid lvs bench mutants coverage gatesim equiv rtl placement macros pass
+top-grid-0,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,old grid M8 M9 1.6 um every 25 um; slices at 52.17 mW only; drop 8.02% VDD 9.20% VSS (open tools' solver)
+top-grid-1,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,M8 M9 2.0 um every 6 um; drop 4.37% VDD 4.42% VSS
+top-grid-2,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,plus M7 pairs every 2.7 um over the slices; drop 2.33% VDD 2.55% VSS
+top-grid-3,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,M8 M9 2.0/6 um and die-wide M7 moved so the slice's middle lies between a pair; drop 2.87% VDD 3.80% VSS
+top-grid-4,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,M7 pairs every 2.7 um with a power strap edge at the slice's middle; drop 2.20% VDD 2.44% VSS; 0.98% and 1.17% with bumps every 12 um
+top-grid-5,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,M7 pairs every 2.176 um over the slices; drop 2.12% VDD 2.37% VSS
+top-grid-6,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,top-grid-4 plus die-wide M7 pairs every 5.4 um; drop 2.20% VDD 2.44% VSS
+top-grid-7,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,M8 M9 0.48 um every 1.04 um and M7 pairs every 2.176 um; drop 1.62% VDD 2.08% VSS
+top-grid-8,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,top-grid-7 with the slice's middle between a pair; drop 1.85% VDD 1.99% VSS
+top-grid-9,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,top-grid-7 with a ground strap over the slice's middle and a macro halo; drop 1.88% VDD 1.83% VSS; committed
+top-place-9,rtx_top,place,-45.9,-170.5,,,,103964,,,working tree on 8811ebf,RTL reset fix and grid top-grid-9
+top-cts-2,rtx_top,cts,32.6,0.0,5.1,,,101284,,,working tree on 8811ebf,
+top-groute-3,rtx_top,global_route,-1.5,-1.5,7.5,332,,114730,,,working tree on 8811ebf,13452 hold buffers at global route again
+top-route-2,rtx_top,detailed_route,29.8,0.0,6.6,,0,114730,,,working tree on 8811ebf,no violation: the channels' M5 straps end 1.3 um short of the slices' pins
+top-finish-2,rtx_top,finish,29.8,0.0,6.6,,0,114730,,,working tree on 8811ebf,fill; SPEF; GDS; LEF and Liberty views
+top-grid-10,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,the rebuilt top's grid with the slices at 52.17 mW only; drop 1.88% VDD 1.83% VSS
+slice-signoff-2,rtx_slice,signoff,33.9,,6.2,,0,47175,,,working tree on 8811ebf,SIGNOFF PASS again on the same slice layout; figures equal to slice-signoff-1
+flat-timing-1,engine,flat_timing,21.4,0.0,2.4,,,,,,working tree on 8811ebf,SS setup +21.4 ps; hold +16.1 SS +9.95 TT +2.38 FF (egr_ready[4] to a crossbar clock gate); ends inside slices +6.31 ps at FF

@@ -67,13 +67,27 @@ set routing_layer_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.20 M7 0.25}
 set routing_clock_layers M5-M7
 
 # Power grid
-# The top drops M7, M8 and M9 over the whole die into the slices' M6 straps.
+# The top drops M7, M8 and M9 over the whole die into the slices' M6 straps. M8 and M9
+# carry no signals, so they take straps just under the width at which the kit asks for
+# 0.5 um of spacing, 46% of each layer for each rail; the bumps, 50 um apart, feed the
+# die through them. With 1.6 um straps every 25 um the static drop read 8.0% at the
+# slices against the top's 1.9%, with 2 um straps every 6 um 4.4%.
 set pdn_pin_layer M9
 set pdn_strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set pdn_strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set pdn_strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
-set pdn_strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0}
-set pdn_strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0}
+set pdn_strap_m8 {-width 0.48 -spacing 0.04 -pitch 1.04 -offset 1.0}
+set pdn_strap_m9 {-width 0.48 -spacing 0.04 -pitch 1.04 -offset 1.0}
+
+# Over each slice, where the top routes few signals, M7 straps stand as close as the
+# kit allows and take the slice's current up from its M6 straps. The drop analysis
+# feeds part of a slice's current in at the middle of its supply pins, so a ground
+# strap runs over the slice's middle; the power strap's middle node lies on a power
+# M6 strap, a short way from the nearest crossing. The grid keeps a macro halo clear
+# round each slice, so that the M5 straps of the channels end short of the slice's
+# south-edge pins.
+set pdn_slice_strap_m7 {-width 0.544 -spacing 0.544 -pitch 2.176 -offset 1.485}
+set pdn_slice_halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 set pdn_cut_pitch_m6_m7 {0.34 0.08}
 set pdn_cut_pitch_m8_m9 0.114
 
