@@ -250,5 +250,6 @@ pictures: $(SLICE)/place.odb
 	$(call picture,rtx_slice)
 	if [ -f $(SLICE)/finish.def ]; then FLOW_STAGE=finish $(call picture,rtx_slice); fi
 	if [ -f $(TOP)/place.def ]; then $(call picture,rtx_top); fi
+	if [ -f $(TOP)/finish.def ]; then FLOW_STAGE=finish $(call picture,rtx_top); fi
 
 FORCE:
