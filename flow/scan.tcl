@@ -95,6 +95,12 @@ puts "scan: $opened inferred clock gates take test_mode"
 # Place once for the chain order
 global_placement -skip_io -density $scan_first_place_density
 
+# Tell a synchronizer's first stage
+proc first_stage {inst} {
+  global scan_sync_first_stage
+  return [string match $scan_sync_first_stage [string map {\\ {}} [$inst getName]]]
+}
+
 # Find the clock port behind a clock pin
 # The walk goes back through clock gates and buffers to the port that feeds them.
 proc clock_port {iterm} {
@@ -162,9 +168,18 @@ dict for {clock flops} $domains {
     set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
     # Keep a synchronizer's first stage off the chain's end
-    # Its output would reach scan_out in one step from an asynchronous input.
-    if {[string match $scan_sync_first_stage [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # Its output would reach scan_out in one step from an asynchronous input. First stages
+    # can stand side by side at the end, so the last flop that is none moves there. The
+    # names are matched without the escapes of their brackets.
+    if {[first_stage [lindex $order end]]} {
+      set index [expr {[llength $order] - 2}]
+      while {$index >= 0 && [first_stage [lindex $order $index]]} {
+        incr index -1
+      }
+      if {$index < 0} {
+        error "scan: chain $chain holds only synchronizer first stages"
+      }
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
     # Stitch the chain
