@@ -14,7 +14,7 @@ FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl tools/tools.mk
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice gds-slice abstract-slice \
   synth-top floorplan-top place-top cts-top route-top finish-top gds-top abstract-top \
   ci-flow equiv-slice early check-floorplan check-floorplan-fails pictures \
-  ci ci-function flat-timing FORCE
+  ci ci-function flat-timing signoff figures FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -199,6 +199,40 @@ flat-timing: $(TOP)/finish.v $(SLICE)/finish.v \
   $(foreach corner,ss tt ff,$(TOP)/spef/rtx_top_$(corner).spef $(SLICE)/spef/rtx_slice_$(corner).spef)
 	@$(foreach corner,SS TT FF,$(foreach mode,func shift mbist,echo "flat timing of $(corner) $(mode)" && \
 	  { $(call flat_timing,$(corner),$(mode),$(TOP),$(SLICE)); } && )) true
+
+# Own figures on the routed levels
+# Idle-to-full power and the storm activity from the testbench, SLVT share, slice
+# utilization, the top's floorplan and channels, the summed static drop at 1.25 times
+# storm power, and the drop maps of both levels.
+ROUTED_VIEWS := --slice-lef $(SLICE)/abstract/rtx_slice.lef --slice-lib $(SLICE)/abstract/rtx_slice_tt.lib
+figures: $(TOP)/rtx_top.gds $(SLICE)/rtx_slice.gds
+	python3 scripts/idle_power.py --top-netlist $(TOP)/finish.v --slice-netlist $(SLICE)/finish.v \
+	  --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) --threads $(THREADS)
+	python3 scripts/vt_share.py --slice-def $(SLICE)/finish.def --top-def $(TOP)/finish.def --lef-dir $(PLATFORM_DIR)/lef
+	python3 scripts/metrics.py --def $(SLICE)/place.def --lef-dir $(PLATFORM_DIR)/lef
+	python3 scripts/check_floorplan.py --level rtx_top --def $(TOP)/place.def --floorplan-def $(TOP)/scan.def \
+	  --config flow/rtx_top/config.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(SLICE)/abstract/rtx_slice.lef
+	python3 scripts/ir_drop.py --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) \
+	  --threads $(THREADS)
+	python3 scripts/ir_map.py --level rtx_top --out build/metrics/ir_maps
+	python3 scripts/ir_map.py --level rtx_slice --out build/metrics/ir_maps
+
+# Whole sign-off from a clean checkout
+# Both levels go to GDS and their views; the committed bump sources must be those of the
+# top's grid, the header line with its command aside. The sign-off command then judges
+# the slice and the top, and flat timing, the scan and four-state simulations and the own
+# figures follow. Every part runs, and the target fails if any part failed.
+signoff: $(TOP)/abstract/rtx_top.lef $(SLICE)/abstract/rtx_slice.lef $(TOP)/rtx_top.gds $(SLICE)/rtx_slice.gds
+	@failed=""; \
+	python3 scripts/power_bumps.py --def $(TOP)/place.def -o build/rtx_top/power.toml \
+	  && cmp -s <(tail -n +2 build/rtx_top/power.toml) <(tail -n +2 signoff/rtx_top.power.toml) \
+	  || { echo "signoff/rtx_top.power.toml differs from the top's grid: write it with scripts/power_bumps.py"; failed="$$failed bumps"; }; \
+	signoff run signoff/rtx_slice.toml || failed="$$failed slice"; \
+	signoff run signoff/rtx_top.toml || failed="$$failed top"; \
+	for goal in flat-timing scan-sim-slice scan-sim-top xcheck figures; do \
+	  $(MAKE) --no-print-directory $$goal || failed="$$failed $$goal"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part ran and passed"
 
 # Integration flow
 # The slice through placement; the place stage fails on an unconstrained endpoint, an
