@@ -743,3 +743,13 @@ runs its own checks with ``python3 model/rtx_model.py --self-test``. It states a
 window occupancy, the merge and drop rules, the minimum tree, the scanner, the replay flag with its
 captured end and clear rule, the register write rules and the error responses in executable form. The
 testbench's transcripts are checked against it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b6ede78``, after the first whole sign-off runs of both levels. Its last
+change took the register port's held transfer from the synchronized fabric reset alone, where the
+crossing check had found the fabric reset synchronizer's first stage feeding the port's state, wait
+state and held flag. From the freeze on, every RTL change names its reason: a line of a report, a
+finding of the design review, or a failing test. Coverage runs in the integration checks on every
+landing.
