@@ -142,9 +142,81 @@ whole top, from synthesis on.
      - 0 violations
 
 Global routing's hold repair again inserted 13,452 buffers (11,597 in its last pass) on the paths
-from the slices' egress pins to the crossbar, which read +5.1 ps after the clock tree. The cause was
-not found in this run.
+from the slices' egress pins to the crossbar, which read +5.1 ps after the clock tree. A session
+that reopened the clock tree stage and timed it on global routes (``top-groute-3h``) read hold at
+-28.2 ps at FF before any repair, from ``u_slice1/egr_group[4]`` to
+``u_crossbar.slice_entry[1][3][276]``: the crossbar gate's tree, 8,268 loads over seven levels in
+the east strip, reaches its registers at 519.8 ps on global routes, where the clock tree's own
+estimate had balanced it against the slices' clock pins (256.9 ps, plus the slice's 196 ps to its
+egress pins). The tree's wires read 30 to 50 ps slower per path on global routes than in the tree
+builder's estimate, so the repair delays the data instead. The buffers are left in place; the clock
+tree is not rebuilt in this run.
+
+Root gate enable paths at finish, against a cycle less the gate's insertion delay, at SS: 308.3 to
+500.0 ps for the six slice gates and 221.0 ps for the crossbar's gate
+(``build/rtx_top/reports/finish_root_gates.rpt``).
 
 The same solver on the rebuilt top's grid, with only the slices loaded, read 1.88% on VDD and 1.83%
 on VSS (``top-grid-10``), a margin of 0.02% to 0.07% under the top's 1.9%, before the top's own
 cells add their share.
+
+Fabric chain end and the last rebuild
+-------------------------------------
+
+The rebuilt top's first whole sign-off run found the fabric scan chain ending on
+``u_ahb_regs.u_irq_sync.stage[0][5]``, a synchronizer's first stage, which then fed ``scan_out[32]``.
+The scan stage's rule against it compared the escaped instance names (``stage\[0\]``) with the
+pattern and never fired. With the names matched unescaped and the last flop that is no first stage
+moved to the end (commit ``8781673``), the chain ends on ``u_ahb_regs.u_irq_sync.stage[1][3]``, and
+the slice's chains stay as they were (the slice's scan checkpoint is unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Cells
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow or violations
+   * - ``top-place-10``
+     - placement
+     - 105,374
+     - +21.1
+     -
+     -
+   * - ``top-cts-3``
+     - clock tree
+     - 101,662
+     - +50.3
+     - +4.0
+     -
+   * - ``top-groute-4``
+     - global route
+     - 115,424
+     - -5.3
+     - -0.6
+     - 366 gcell edges one track over the held-back capacity
+   * - ``top-route-3``
+     - detailed route
+     - 115,424
+     - +18.7
+     - +0.9
+     - 0 violations
+   * - ``top-eco-3``
+     - ECO
+     - 115,759
+     - +18.7
+     - +7.6
+     - 0 violations, 359 cells changed
+   * - ``top-finish-3``
+     - finish
+     - 115,759
+     - +18.7
+     - +7.6
+     - 0 violations
+
+Global routing's hold repair inserted 13,826 buffers in this build.
+
+Root gate enable paths at finish of ``top-finish-3``, against a cycle less the gate's insertion
+delay, at SS: 175.9 to 427.6 ps for the six slice gates and 172.4 ps for the crossbar's gate.

@@ -56,3 +56,16 @@ top-finish-2,rtx_top,finish,29.8,0.0,6.6,,0,114730,,,working tree on 8811ebf,fil
 top-grid-10,rtx_top,pdn,,,,,,,,,working tree on 8811ebf,the rebuilt top's grid with the slices at 52.17 mW only; drop 1.88% VDD 1.83% VSS
 slice-signoff-2,rtx_slice,signoff,33.9,,6.2,,0,47175,,,working tree on 8811ebf,SIGNOFF PASS again on the same slice layout; figures equal to slice-signoff-1
 flat-timing-1,engine,flat_timing,21.4,0.0,2.4,,,,,,working tree on 8811ebf,SS setup +21.4 ps; hold +16.1 SS +9.95 TT +2.38 FF (egr_ready[4] to a crossbar clock gate); ends inside slices +6.31 ps at FF
+top-groute-3h,rtx_top,global_route,,,-28.2,,,,,,working tree on 8811ebf,clock tree stage timed on global routes before repair: hold -28.2 ps at FF from u_slice1/egr_group[4] to the crossbar; crossbar gate tree 519.8 ps against 256.9 ps at the slice clock pin
+top-place-10,rtx_top,place,21.1,0.0,,,,105374,,,8781673,fabric chain ends on a synchronizer second stage
+top-cts-3,rtx_top,cts,50.3,0.0,4.0,,,101662,,,8781673,
+top-groute-4,rtx_top,global_route,-5.3,-12.4,-0.6,366,,115424,,,8781673,13826 hold buffers at global route
+top-route-3,rtx_top,detailed_route,18.7,0.0,0.9,,0,115424,,,8781673,
+top-eco-3,rtx_top,eco,18.7,0.0,7.6,,0,115759,,,8781673,359 cells changed for hold
+top-finish-3,rtx_top,finish,18.7,0.0,7.6,,0,115759,,,8781673,fill; SPEF; GDS; LEF and Liberty views; picture doc/images/rtx_top_routed.png
+flat-timing-2,engine,flat_timing,21.4,0.0,4.56,,,,,,8781673,SS func setup +21.39 ps; hold +17.05 SS +11.34 TT +4.56 FF (egr_ready[2] to u_crossbar.port_pop_q[2]); ends inside slices +6.31 ps at FF
+idle-power-2,engine,metrics,,,,,,,,,dd827c6,idle 11.582 mW against storm 103.890 mW standard-cell power (11.1%) on the routed netlists with clock trees at TT
+ir-sum-1,engine,metrics,,,,,,,,,dd827c6,summed static drop top plus slice at 1.25 x storm 1.72% worst (VDD slice 0) on the routed top with the strengthened grid; SRAMs at the requirements' 2.0 and 1.2 mW
+idle-power-3,engine,metrics,,,,,,,,,8781673,FAILED to give a figure: the top's power report summed its groups to 1.02e13 W in idle while its instance powers sum to 2.10 mW; not explained
+figures-2,engine,metrics,,,,,,388470,,,8781673,SLVT 14.5% slice 10.8% top 13.5% overall; channels 8.1 um; outline 1.42 FAIL; slice free-core utilization 48.7% (56.6% with macros); scan 4/4 and 33/33 chains; xcheck pass
+ir-sum-2,engine,metrics,,,,,,,,,8781673,summed static drop 1.72% worst (VDD slice 0); top 6.43 mV VDD 6.15 mV VSS worst at the slices; slice part reused from ir-sum-1 (same slice layout); maps in doc/images
