@@ -483,11 +483,13 @@ Floorplan
 ---------
 
 The outline is a rectangle about twice as tall as wide. The six slices are stacked in one column from
-south to north, each with its west edge 0.864 um from the block's west edge, so intake enters each
-slice directly and every flit moves west to east. The narrow lane between the die's edge and the
-slices carries each intake valid from its pin to the slice's pin and on to its wake register in the
-channel above, since the slice's pins are shut in on every other side. The top owns an east strip with the crossbar, ack
-distribution and port registers, a south strip with the register bank, bridge, clock root, gates and
+south to north, each with its west edge 4.32 um from the block's west edge, so intake enters each
+slice across one buffer and every flit moves west to east. The lane between the die's edge and the
+slices holds a buffer for each intake port, in the rows level with its pin, and carries each intake
+valid on to its wake register in the channel above, since the slice's pins are shut in on every other
+side. The slice's intake pins stand on every other M4 track, 264 of them in 25 um, about three to a
+row, and the lane's rows west of the slice's 1.08 um halo are 60 sites wide. The top owns an east
+strip with the crossbar, ack distribution and port registers, a south strip with the register bank, bridge, clock root, gates and
 test control, and the channels between slices.
 
 .. list-table::

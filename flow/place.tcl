@@ -34,18 +34,6 @@ proc port_register {bterm} {
   return ""
 }
 
-# Leave the nets of ports wired straight to a block alone
-if {[info exists place_direct_ports]} {
-  set direct 0
-  foreach bterm [$block getBTerms] {
-    if {[string match $place_direct_ports [$bterm getName]]} {
-      set_dont_touch [get_nets [get_full_name [get_ports [$bterm getName]]]]
-      incr direct
-    }
-  }
-  puts "place: $direct port nets wired straight to a block are left alone"
-}
-
 # Hold the port registers at their pins
 # Every port has a register next to its pin, so the budget at the port goes to the
 # outside. They stand in columns just inside their pins through global placement and

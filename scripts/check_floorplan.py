@@ -255,7 +255,7 @@ def main():
         check(len(slices) == 6, f"six slices ({len(slices)} found)")
         height = sizes["rtx_slice"][1] if "rtx_slice" in sizes else 0.0
         lane = float(settings.get("floorplan_west_lane", "0"))
-        check(lane <= 2.0, f"west lane of {lane:.3f} um, at most 2 um")
+        check(lane <= 5.0, f"west lane of {lane:.3f} um, at most 5 um")
         for index, (y, name, x, orient) in enumerate(slices):
             check(abs(x - die[0] - lane) < 0.05, f"{name} on the die's west edge behind the {lane:.3f} um lane")
             check(orient == "N", f"{name} unturned")

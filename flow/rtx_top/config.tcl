@@ -33,11 +33,13 @@ set floorplan_north_rows 4
 # tracks counted, 8,124 against 7,870.
 set floorplan_east_strip 120.0
 
-# A lane between the die's west edge and the slices takes each intake wire from its pin
-# to the slice's pin, and each intake valid on to its wake register in the channel; the
-# slices' pins are shut in on every other side. It is a whole number of M5 tracks and
-# sites.
-set floorplan_west_lane 0.864
+# A lane between the die's west edge and the slices holds the intake ports' buffers,
+# each in the rows level with its pin, and takes each intake valid on to its wake
+# register in the channel; the slices' pins are shut in on every other side. The
+# slices' intake pins stand on every other M4 track, 264 of them in 25 um, about three
+# to a row; beyond the slices' halo the lane's rows are 60 sites wide. It is a whole
+# number of M5 tracks and sites.
+set floorplan_west_lane 4.32
 
 # Macros
 set macro_halo 1.08
@@ -122,11 +124,6 @@ set place_slice_region_width 14.0
 set place_slice_registers {^u_crossbar\.(slice_entry|write_pointer|read_pointer)\[(\d+)\]}
 set place_response_registers {^u_cfg_bridge\.response_}
 set place_response_margin 10.0
-
-# Ports wired straight to a slice's pin
-# A buffer on these nets could stand only beyond the slice, and the west lane has no
-# room for the way there and back, so every repair leaves them as they are.
-set place_direct_ports {res_*}
 
 # Root clock gates
 # The gates of the clock control stand this many rows below the south edge of the
