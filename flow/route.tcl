@@ -6,13 +6,37 @@ set report_dir $build_dir/reports
 
 # Count the congested gcell edges in the router's report
 # The router writes the report only where some edge holds more wires than it has tracks.
-proc route_overflow {report} {
+# With full set, an edge counts only where its wires exceed every track of its
+# direction, the share held back for detailed routing included; the report gives the
+# held-back capacity, and the smallest share of the direction's layers scales it up.
+proc route_overflow {report {capacity held}} {
+  global routing_layer_adjustments
   if {![file exists $report]} {
     return 0
   }
+  set shares {Horizontal 0.0 Vertical 0.0}
+  if {$capacity eq "full"} {
+    set shares {Horizontal 1.0 Vertical 1.0}
+    set tech [[ord::get_db] getTech]
+    dict for {name share} $routing_layer_adjustments {
+      set direction [expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL" ? "Horizontal" : "Vertical"}]
+      dict set shares $direction [expr {min([dict get $shares $direction], $share)}]
+    }
+  }
   set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
+  set count 0
+  foreach {match direction held usage} [regexp -all -inline -line \
+    {^violation type: (\w+) congestion\n.*\n\s*comment: capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage > $held / (1.0 - [dict get $shares $direction])} {
+      incr count
+    }
+  }
+  if {[regexp -all -line {^violation type:} $text] != [llength [regexp -all -inline -line \
+    {^violation type: \w+ congestion\n.*\n\s*comment: capacity:\d+ usage:\d+} $text]]} {
+    error "route: unparsed entries in $report"
+  }
   return $count
 }
 
@@ -46,13 +70,16 @@ report_paths global_route
 set figures [stage_figures]
 set overflow [route_overflow $congestion_report]
 dict set figures overflow $overflow
+set gate_capacity [expr {[info exists route_overflow_capacity] ? $route_overflow_capacity : "held"}]
+set gate_overflow [route_overflow $congestion_report $gate_capacity]
+dict set figures overflow_$gate_capacity $gate_overflow
 write_summary global_route $figures
 
 # Go on to detailed routing only near timing closure
 # Detailed routing takes most of the flow's time and cures neither overflow nor a clear
 # miss, which go back to placement or the clock tree.
-if {$overflow > ([info exists route_overflow_limit] ? $route_overflow_limit : 0)} {
-  error "route: $overflow gcell edges overflow, see $congestion_report"
+if {$gate_overflow > 0} {
+  error "route: $gate_overflow gcell edges overflow their $gate_capacity capacity, see $congestion_report"
 }
 if {[dict get $figures wns_ps] < -$route_setup_limit || [dict get $figures hold_wns_ps] < -$route_hold_limit} {
   error "route: timing too far from closure for detailed routing, see $report_dir/global_route_paths.rpt"

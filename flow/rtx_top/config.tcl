@@ -166,11 +166,12 @@ set route_noise_cures 0
 # then found more nets than tracks on M7 where global routing had seen room.
 set route_keep_to_tracks 1
 
-# Detailed routing may start with up to this many gcell edges over the held-back
-# capacity. The 334 edges that the routed top leaves are each one track over a capacity
-# with a fifth or a quarter of the tracks held back, and the router reports free tracks
-# on every one of them; detailed routing then converged to 2 violations.
-set route_overflow_limit 400
+# Detailed routing starts once no gcell edge holds more wires than all of its tracks.
+# Edges over the held-back capacity alone are left to it: the port columns along the
+# east edge ended with 366 and 432 such edges in two layouts, each a track or two over
+# with a fifth of the tracks held back, and detailed routing cleared both to no
+# violation.
+set route_overflow_capacity full
 
 # ECO
 set eco_setup_target 0
