@@ -102,7 +102,7 @@ waits for the global route of the top.
      - The strip was planned at 66 um. The built crossbar has 3,865 nets across the cut from 3,724
        drivers, global routing overflowed at 66 and 80 um, and the strip is 120 um wide.
      - The top's global and detailed routes, runs ``top-groute-0`` to ``top-route-1``
-     - done; the outline is now 1.42 times as tall as wide
+     - done; the outline is now 1.41 times as tall as wide
    * - C1
      - A group is disabled with flits outstanding. If its acknowledgments were dropped it would never
        drain, and an intake flit of a disabled group would block the link.

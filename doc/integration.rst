@@ -113,9 +113,11 @@ Edges and pins
      - about 170
      - M5, M7
 
-Each intake link has 264 pins and sits within its slice's 83 um of height. Each child port has 283
-egress pins and 27 acknowledgment pins. Pins on the east and west edges use horizontal layers and
-those on the south edge vertical ones.
+Each intake link has 264 pins, within 25 um of its slice's 83 um of height, on every other M4 track.
+Every port pin drives or is driven by a buffer of its own inside the engine (for the intake, in the
+4.32 um lane between the west edge and the slices). Each child port has 283 egress pins and 27
+acknowledgment pins. Pins on the east and west edges use horizontal layers and those on the south
+edge vertical ones.
 
 Layers
 ------

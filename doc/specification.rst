@@ -572,7 +572,8 @@ depth).
      - 101,587 placed, 114,289 routed
    * - Die
      - 296 x 560 um
-     - 393.9 x 559.4 um, 1.42 times as tall as wide
+     - 397.3 x 559.4 um, 1.41 times as tall as wide, with the 4.32 um lane for the intake port
+       buffers (run ``top-finish-4``)
    * - Channels between slices
      - 8 um
      - 8.1 um

@@ -69,3 +69,11 @@ ir-sum-1,engine,metrics,,,,,,,,,dd827c6,summed static drop top plus slice at 1.2
 idle-power-3,engine,metrics,,,,,,,,,8781673,FAILED to give a figure: the top's power report summed its groups to 1.02e13 W in idle while its instance powers sum to 2.10 mW; not explained
 figures-2,engine,metrics,,,,,,388470,,,8781673,SLVT 14.5% slice 10.8% top 13.5% overall; channels 8.1 um; outline 1.42 FAIL; slice free-core utilization 48.7% (56.6% with macros); scan 4/4 and 33/33 chains; xcheck pass
 ir-sum-2,engine,metrics,,,,,,,,,8781673,summed static drop 1.72% worst (VDD slice 0); top 6.43 mV VDD 6.15 mV VSS worst at the slices; slice part reused from ir-sum-1 (same slice layout); maps in doc/images
+top-place-11,rtx_top,place,-10.9,-31.8,,,,108163,,,a069570,slices 4.32 um off the west edge; worst path u_crossbar read_pointer to egr_data before the tree
+top-cts-4,rtx_top,cts,28.7,0.0,5.9,,,107882,,,a069570,1849 input and 2338 output port buffers; all 1584 res_* ports buffered in the west lane
+top-groute-5,rtx_top,global_route,28.1,0.0,5.2,432,,119264,,,a069570,432 edges over the held-back capacity and none over the full track count; 11382 hold buffers; stopped by the gate of 400 until 9798875
+top-route-4,rtx_top,detailed_route,62.0,0.0,2.1,,0,119264,,,9798875,
+top-eco-4,rtx_top,eco,53.7,0.0,6.3,,0,119264,,,9798875,no cell changed
+top-finish-4,rtx_top,finish,53.7,0.0,6.3,,0,119264,,,9798875,fill; SPEF; GDS; LEF and Liberty views
+top-grid-11,rtx_top,pdn,,,,,,,,,9798875,open tools' solver with the slices at 52.17 mW only; drop 2.04% VDD 1.81% VSS at the slices' middle nodes
+top-grid-12,rtx_top,pdn,,,,,,,,,working tree on 9798875,not adopted: M8 and M9 straps at offset 1.336 um (their place on the slices before the lane grew); drop 1.96% VDD 1.83% VSS
