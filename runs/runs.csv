@@ -77,3 +77,10 @@ top-eco-4,rtx_top,eco,53.7,0.0,6.3,,0,119264,,,9798875,no cell changed
 top-finish-4,rtx_top,finish,53.7,0.0,6.3,,0,119264,,,9798875,fill; SPEF; GDS; LEF and Liberty views
 top-grid-11,rtx_top,pdn,,,,,,,,,9798875,open tools' solver with the slices at 52.17 mW only; drop 2.04% VDD 1.81% VSS at the slices' middle nodes
 top-grid-12,rtx_top,pdn,,,,,,,,,working tree on 9798875,not adopted: M8 and M9 straps at offset 1.336 um (their place on the slices before the lane grew); drop 1.96% VDD 1.83% VSS
+flat-timing-3,engine,flat_timing,21.4,0.0,-15.24,,,,,,9798875,SS func setup +21.39 ps; hold -2.20 SS -10.24 TT -15.24 FF at acknowledgment inputs (ack_seq[96] to u_ack_dist.skid_entry) against a port reference at the mean clock arrival over both levels' registers; ends inside slices +17.05 SS +11.34 TT +6.31 FF
+figures-3,engine,metrics,,,,,,,,,9798875,SLVT 14.5% slice 9.1% top 13.0% overall; channels 8.1 um; outline 1.41 FAIL; west lane 4.32 um; scan 4/4 and 33/33 chains; xcheck pass
+idle-power-4,engine,metrics,,,,,,,,,9798875,idle 11.322 mW against storm 104.200 mW standard-cell power (10.9%) on the routed netlists with clock trees at TT; idle window 122 cycles
+ir-sum-3,engine,metrics,,,,,,,,,9798875,summed static drop top plus slice at 1.25 x storm 1.81% worst (VDD u_slice5: 6.91 mV top and 3.21 mV slice); maps in doc/images
+mutants-slice-2,rtx_slice,mutants,,,,,,,,,b673c16,26 of 30 all and 15 of 20 control caught; survivors 10 15 19 27 96 97 100 103 110
+mutants-slice-3,rtx_slice,mutants,,,,,,,,,70ba3d3,27 of 30 all and 16 of 20 control caught; 19 and 100 caught by the new region and timer checks
+mutants-top-2,rtx_top,mutants,,,,,,,,,70ba3d3,30 of 30 all and 19 of 20 control caught; survivor 107
