@@ -1785,6 +1785,75 @@ module rtx_tb;
     replay_pacing();
     late_acks();
     replay_order();
+    timer_after_reuse();
+  endtask
+
+  // Timer of a group whose base returns to an earlier number
+  // The scanner arms the group at its first number, the group drains, and after its deadline has
+  // passed a sequence write sets the base back to that number. The next flit must get a fresh
+  // timeout, so the replay comes no earlier than TIMEOUT after that flit.
+  task automatic timer_after_reuse();
+    int gid;
+    int timeout;
+    int delivered;
+    int sent_cycle;
+    int start;
+    int gap;
+    logic [15:0] first;
+    groups_close_all();
+    sources_clear();
+    children_settle();
+    gid = 44;
+    timeout = 200;
+    first = 16'd2222;
+    set_timer(0, timeout, 0);
+
+    // Keep the slice clocks on
+    // The scanner's time stands still while a slice's clock is stopped, so the stored deadline would
+    // not pass during the wait below with sleep allowed.
+    reg_write(REG_CTRL, 32'h0, 0, "timer reuse: CTRL SLEEP_EN 0");
+
+    // Arm the timer, then drain the group
+    group_open(0, 44, 3, 8'h10, first);
+    g_ack_delay[gid] = 90;
+    source_add(0, 44, 1);
+    wait_group(gid, 400, "timer reuse: first flit");
+    wait_group_empty(0, 44, 400, "timer reuse: first flit");
+    g_ack_delay[gid] = -1;
+    cycles(timeout + 2 * 64);
+
+    // Return the base to the armed number
+    group_close(gid, "timer reuse: disable the drained group");
+    group_open_at(0, 44, 3, g_start[gid], 8'h10, first);
+    port_ack_on[4] = 0;
+    rewind_first[gid] = -1;
+    delivered = delivered_group[gid];
+    source_add(0, 44, 1);
+    start = cycle;
+    while (delivered_group[gid] == delivered && cycle - start < 300) begin
+      cycles(1);
+    end
+    sent_cycle = cycle;
+    while (rewind_first[gid] < 0 && cycle - start < timeout + 3 * 64 + 300) begin
+      cycles(1);
+    end
+
+    // Check the replay against the fresh deadline
+    gap = rewind_first[gid] - sent_cycle;
+    if (delivered_group[gid] == delivered) begin
+      fail("timer reuse: the flit after the sequence write never left");
+    end else if (rewind_first[gid] < 0) begin
+      fail("timer reuse: the unacknowledged flit was never replayed");
+    end else if (gap < timeout - 16) begin
+      fail($sformatf("timer reuse: replay %0d cycles after the flit, timeout %0d", gap, timeout));
+    end else if (gap > timeout + 2 * 64 + 40) begin
+      fail($sformatf("timer reuse: replay %0d cycles after the flit, over %0d", gap, timeout + 2 * 64 + 40));
+    end
+    $display("tb: timer reuse: replay %0d cycles after the flit at cycle %0d", gap, cycle);
+    port_ack_on[4] = 1;
+    drain(4000, "timer reuse");
+    reg_write(REG_CTRL, 32'h1, 0, "timer reuse: CTRL SLEEP_EN 1");
+    check_counters();
   endtask
 
   // Round-robin replay order
@@ -2543,6 +2612,53 @@ module rtx_tb;
     check_counters();
     seq_write_in_replay();
     seq_write_at_pick(SEQ_PICK_FIRST, SEQ_PICK_LAST);
+    region_full();
+  endtask
+
+  // A full region holds the next flit
+  // Groups 24 to 39 of slice 0 get regions of four entries (even groups) and two entries (odd groups),
+  // and each group's child holds its acknowledgments. Exactly one region of flits leaves, the next flit
+  // waits at the head of the intake, and it leaves once the child acknowledges.
+  task automatic region_full();
+    int gid;
+    int size_log2;
+    int size;
+    int child;
+    int start;
+    groups_close_all();
+    sources_clear();
+    children_settle();
+    set_timer(0, 4000, 0);
+    for (int group = 24; group < 40; group++) begin
+      gid = group;
+      size_log2 = 2 - group % 2;
+      size = 1 << size_log2;
+      child = group % PORTS;
+
+      // Offer two flits more than the region holds
+      group_open(0, group, size_log2, 8'(1 << child), 16'(65533 - 5 * group));
+      port_ack_on[child] = 0;
+      source_add(0, group, size + 2);
+      start = cycle;
+      while (delivered_group[gid] < size && cycle - start < 300) begin
+        cycles(1);
+      end
+      cycles(60);
+      if (delivered_group[gid] != size) begin
+        fail($sformatf("full region: group %0d with %0d entries sent %0d flits without an acknowledgment", gid, size,
+                       delivered_group[gid]));
+      end
+      reg_expect(slice_base(0) + SL_STATUS, 32'h8, 32'h8,
+                 $sformatf("full region: INTAKE_HELD with group %0d full", gid));
+
+      // Release the region
+      port_ack_on[child] = 1;
+      wait_group(gid, 400, "full region");
+      wait_group_empty(0, group, 400, "full region");
+      $display("tb: full region of %0d entries checked on group %0d at cycle %0d", size, gid, cycle);
+    end
+    drain(4000, "full region");
+    check_counters();
   endtask
 
   // M3: sequence write against the reader's move to the group
