@@ -11,6 +11,53 @@ set_wire_rc -clock -layer $cts_wire_layer
 # Every port that switches gets a buffer of its own between its pin and the logic. The
 # buffers go in before the tree so that its repairs time them.
 buffer_ports -inputs -outputs
+
+# Give every input port a buffer of its own and keep each port's buffer
+# Placement's repairs leave some input nets on two buffers or on a block's pin, which
+# the port buffering passes over, and later repairs take a lone port buffer out where it
+# gains a few ps. The port then meets logic directly.
+if {[info exists cts_keep_port_buffers] && $cts_keep_port_buffers} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $cts_port_buffer_cell]
+  set added 0
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set_dont_touch [get_cells [get_full_name [[lindex $iterms 0] getInst]]]
+        incr kept
+      }
+      continue
+    }
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [get_full_name [[lindex $iterms 0] getInst]]]
+      incr kept
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$added]
+    set load_net [odb::dbNet_create $block port_net_$added]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$added]
+    incr added
+  }
+  puts "cts: $added input ports buffered anew, $kept port buffers kept from repair"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -148,6 +148,12 @@ set cts_setup_margin 0
 set cts_hold_margin 4
 set cts_slew_margin 25
 
+# Every port keeps a buffer of its own through the repairs. Placement's repairs had left
+# res_valid[1] to res_valid[3] on a slice's pin beside a buffer, and the tree's repairs
+# took the lone buffers of hresetn and ack_group[69] out again.
+set cts_keep_port_buffers 1
+set cts_port_buffer_cell BUFx2_ASAP7_75t_R
+
 # Routing
 # Signals route on M2 to M7; detailed routing starts only when the global routes leave
 # setup and hold within these limits, in ps.
