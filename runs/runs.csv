@@ -84,3 +84,12 @@ ir-sum-3,engine,metrics,,,,,,,,,9798875,summed static drop top plus slice at 1.2
 mutants-slice-2,rtx_slice,mutants,,,,,,,,,b673c16,26 of 30 all and 15 of 20 control caught; survivors 10 15 19 27 96 97 100 103 110
 mutants-slice-3,rtx_slice,mutants,,,,,,,,,70ba3d3,27 of 30 all and 16 of 20 control caught; 19 and 100 caught by the new region and timer checks
 mutants-top-2,rtx_top,mutants,,,,,,,,,70ba3d3,30 of 30 all and 19 of 20 control caught; survivor 107
+slice-finish-2,rtx_slice,finish,21.4,0.0,6.3,,0,48677,,,cc7cd90,rebuilt from an empty build folder on a fresh machine; every stage's figures equal to slice-ir-2
+top-cts-5,rtx_top,cts,25.4,0.0,4.0,,,109457,,,1d0150e,14 input ports buffered anew and 4219 port buffers kept from repair
+top-groute-6,rtx_top,global_route,4.4,0.0,5.8,339,,123089,,,1d0150e,339 edges over the held-back capacity and none over the full track count; 13672 hold buffers in the repair after global routing
+top-route-5,rtx_top,detailed_route,38.8,0.0,-4.4,,0,123089,,,1d0150e,
+top-eco-5,rtx_top,eco,38.8,0.0,6.8,,0,123653,,,1d0150e,631 cells changed for hold
+top-finish-5,rtx_top,finish,38.8,0.0,6.8,,0,123653,,,1d0150e,fill; SPEF; GDS; LEF and Liberty views; all 4235 ports but the two clocks end on exactly one buffer; rebuilt from an empty build folder with equal figures
+flat-timing-4,engine,flat_timing,21.4,0.0,-7.24,,,,,,1d0150e,SS func setup +21.39 ps; hold +15.15 SS -3.86 TT -7.24 FF at acknowledgment inputs (ack_seq[100] to u_ack_dist.skid_entry[6][0][4]) against the port reference at the mean clock arrival over both levels' registers; ends inside slices +17.05 SS +11.34 TT +6.31 FF
+slice-signoff-3,rtx_slice,signoff,33.9,,6.2,,0,47175,,,cc7cd90,SIGNOFF PASS in every mode and corner on the layout rebuilt from an empty build folder; figures equal to slice-signoff-1; mutants 27 of 30 and 16 of 20; 3,783 s beside other runs
+top-electrical-1,rtx_top,signoff-electrical,,,,,,123653,,,1d0150e,signoff run --only ir,electrical: electrical 19 of 19 passed; every port meets a buffer
