@@ -93,3 +93,5 @@ top-finish-5,rtx_top,finish,38.8,0.0,6.8,,0,123653,,,1d0150e,fill; SPEF; GDS; LE
 flat-timing-4,engine,flat_timing,21.4,0.0,-7.24,,,,,,1d0150e,SS func setup +21.39 ps; hold +15.15 SS -3.86 TT -7.24 FF at acknowledgment inputs (ack_seq[100] to u_ack_dist.skid_entry[6][0][4]) against the port reference at the mean clock arrival over both levels' registers; ends inside slices +17.05 SS +11.34 TT +6.31 FF
 slice-signoff-3,rtx_slice,signoff,33.9,,6.2,,0,47175,,,cc7cd90,SIGNOFF PASS in every mode and corner on the layout rebuilt from an empty build folder; figures equal to slice-signoff-1; mutants 27 of 30 and 16 of 20; 3,783 s beside other runs
 top-electrical-1,rtx_top,signoff-electrical,,,,,,123653,,,1d0150e,signoff run --only ir,electrical: electrical 19 of 19 passed; every port meets a buffer
+figures-4,engine,metrics,,,,,,,,,cc7cd90,idle 11.723 mW against storm 108.690 mW (10.8%; idle window 122 cycles); SLVT 14.5% slice 22.6% top 16.8% overall by cells; slice utilization 48.7% free core 56.6% plan; channels 8.1 um; outline 1.41 FAIL; scan 4/4 and 33/33 chains; xcheck pass; summed drop 1.82% (VDD u_slice5: 6.96 mV top and 3.21 mV slice x1.25); maps and routed top picture in doc/images
+top-ir-1,rtx_top,signoff-ir,,,,,,123653,,,cc7cd90,signoff run --only ir,electrical: VDD 2.0696% (14.5 mV at u_slice5 140.8 514.1) against 1.9%; VSS passes at 1.90%; 9603 s beside the whole run
