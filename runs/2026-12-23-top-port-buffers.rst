@@ -91,3 +91,21 @@ Not checked
 The routed top was rebuilt from these files a second time with the same results (stage by stage
 equal figures). The whole sign-off run on these files is recorded in the README. The hold buffers
 at global routing still come from the crossbar gate's tree, as before.
+
+Ports that lost their buffer
+----------------------------
+
+Runs ``top-cts-5`` to ``top-finish-5`` and ``top-electrical-1``, on the files of commit ``1d0150e``
+(rebuilt on ``cc7cd90`` with equal figures), at 8 threads.
+
+The whole sign-off run on the files of ``5c1fd11`` failed the electrical check's port buffer item on
+five ports: ``ack_group[69]``, ``hresetn`` and ``res_valid[1]`` to ``res_valid[3]``. Placement's
+repairs had left ``res_valid[1]`` to ``[3]`` on a slice's pin beside a buffer, which the port
+buffering passes over, and the clock tree stage's timing repair had taken the lone buffers of
+``hresetn`` and ``ack_group[69]`` out again. The clock tree stage now gives every input port whose
+net does not end on one buffer a ``BUFx2`` of its own (14 ports) and keeps every port's buffer from
+the repairs (4,219). A scan of the finished DEF found all 4,235 ports but the two clocks ending on
+exactly one buffer, and the sign-off command's electrical check passed 19 of 19 items. The top
+finished at +38.8 ps setup and +6.8 ps hold (flow's SS and FF) with no routing violation and
+123,653 cells; global routing left 339 edges over the held-back capacity and none over the full
+track count.

@@ -95,3 +95,5 @@ slice-signoff-3,rtx_slice,signoff,33.9,,6.2,,0,47175,,,cc7cd90,SIGNOFF PASS in e
 top-electrical-1,rtx_top,signoff-electrical,,,,,,123653,,,1d0150e,signoff run --only ir,electrical: electrical 19 of 19 passed; every port meets a buffer
 figures-4,engine,metrics,,,,,,,,,cc7cd90,idle 11.723 mW against storm 108.690 mW (10.8%; idle window 122 cycles); SLVT 14.5% slice 22.6% top 16.8% overall by cells; slice utilization 48.7% free core 56.6% plan; channels 8.1 um; outline 1.41 FAIL; scan 4/4 and 33/33 chains; xcheck pass; summed drop 1.82% (VDD u_slice5: 6.96 mV top and 3.21 mV slice x1.25); maps and routed top picture in doc/images
 top-ir-1,rtx_top,signoff-ir,,,,,,123653,,,cc7cd90,signoff run --only ir,electrical: VDD 2.0696% (14.5 mV at u_slice5 140.8 514.1) against 1.9%; VSS passes at 1.90%; 9603 s beside the whole run
+top-signoff-3,rtx_top,signoff,,,,,,,,,cc7cd90,whole run not ended at landing (about 13000 s): 20 passed incl. electrical drc lvs slack corners crossings mutants; size open (pending); 3 N/A; ir routing clocks sdc constrained exceptions levels not reported; ir in top-ir-1
+top-routing-1,rtx_top,signoff-routing,,,,,,,,,cc7cd90,signoff run --only routing,levels: routing 6 of 6 and levels 1 of 1 passed; wire length 2.09 m

@@ -15,39 +15,41 @@ and, where it decided something, a record in [runs/](runs/).
 
 ## Targets and results
 
-The figures come from the runs named, built from the commit given. The slice's layout has not
-changed since `a1a987b`; the top was last rebuilt from the files of `8781673`.
+The figures come from the runs named, built from the commit given. Both levels were last rebuilt
+from an empty build folder on the files of `cc7cd90` (the layout flow of `1d0150e`), with every
+stage's figures equal to the builds before it.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-signoff-2`, `b6ede78` |
-| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +33.9 ps | `slice-signoff-2`, `b6ede78` |
-| Slice hold slack, worst corner (FF) | 0 ps or more, 4 to 6 ps kept for flat timing | +6.2 ps | `slice-signoff-2`, `b6ede78` |
-| Slice static drop at storm power | at most 0.5% (the slice's share of 3% at 1.25 times storm power) | 0.357% VDD, 0.317% VSS | `slice-signoff-2`, `b6ede78` |
-| Slice power at storm | recorded | 52.2 mW (46.5 mW in the memories) | `slice-signoff-2`, `b6ede78` |
-| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-signoff-2`, `b6ede78` |
-| Slice cells | about 24,000 planned | 32,935 synthesized, 47,175 placed with scan, tree and repairs | `slice-signoff-2`, `b6ede78` |
-| Slice utilization | starts at 54% | 54.4% after scan; placed: 48.7% of the free core, 56.6% with the macros over the core (`scripts/metrics.py`) | `slice-place-1`, `475f23e`; `figures-2`, `8781673` |
-| Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +18.7 ps, +7.6 ps, 0 router violations | `top-finish-3`, `8781673` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not signed off: as far as reported at the hand-over, 14 checks pass and 3 are not applicable, size and electrical (port buffers) fail, and crossings, parasitics, slack, corners and DRC fail only on stale pending rows; clocks, sdc, constrained, exceptions, ir, routing and levels had not reported | `top-signoff-1`, `8781673` |
-| Top cells at synthesis | at most 1.5 x 36,000 | 57,532 (the sign-off's count) | `top-signoff-1`, `8781673` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not reported at the hand-over; 1.88% VDD and 1.83% VSS in the open tools' solver with the slices alone loaded (`top-grid-10`) | `top-signoff-1`, `8781673` |
-| Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | setup +21.4 ps (SS func), hold +4.56 ps (FF, `egr_ready[2]` into the crossbar); inside the slices +6.31 ps at FF, as alone | `flat-timing-2`, `8781673` |
-| Outline | about twice as tall as wide | 393.9 x 559.4 um, 1.42 | `top-place-10`, `8781673` |
-| Channels between slices | at most 12 um | 8.1 um | `figures-2`, `8781673` |
-| Egress per child port | 1,000 flits per 1,000 cycles | 1,000 | bench of `top-signoff-1` |
-| Intake per slice | 1,000 flits per 1,000 cycles | 1,000 | bench of `top-signoff-1` |
-| Acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 | bench of `top-signoff-1` |
-| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `top-signoff-1`, `8781673` |
-| Mutants caught in the slice | 26 of 30 and 14 of 20 | 26 of 30 and 15 of 20 | `slice-signoff-2`, `b6ede78` |
-| Line and branch coverage | 90% | 100% with two stated exclusions | `top-signoff-1`, `8781673` |
-| SLVT share of cells | at most 32% | 14.5% slice, 10.8% top, 13.5% overall (routed) | `figures-2`, `8781673` |
-| Idle-to-full standard-cell power | at most 15% | 11.1% (11.6 mW idle, 103.9 mW storm, routed netlists with clock trees, leakage included); on the top built before the scan chain fix | `idle-power-2`, `dd827c6` |
-| Summed static drop of top and slice at 1.25 times storm power (own solve, the requirements' SRAM power) | at most 3% | 1.72% (VDD at u_slice0: 6.43 mV top and 3.21 mV slice, times 1.25); the slice's part from its solve on the same slice layout in `ir-sum-1` | `ir-sum-2`, `8781673` |
-| Scan shift through every chain | every chain | 4 of 4 in the routed slice, 33 of 33 in the routed top | `figures-2`, `8781673` |
+| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `slice-signoff-3`, `cc7cd90` |
+| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +33.9 ps | `slice-signoff-3`, `cc7cd90` |
+| Slice hold slack, worst corner (FF) | 0 ps or more, 4 to 6 ps kept for flat timing | +6.2 ps | `slice-signoff-3`, `cc7cd90` |
+| Slice static drop at storm power | at most 0.5% (the slice's share of 3% at 1.25 times storm power) | passes (2 of 2 items); 0.357% VDD, 0.317% VSS in its first run on this layout | `slice-signoff-3`, `cc7cd90`; `slice-signoff-1` |
+| Slice power at storm | recorded | 52.2 mW (46.5 mW in the memories) | `slice-signoff-3`, `cc7cd90` |
+| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-signoff-3`, `cc7cd90` |
+| Slice cells | about 24,000 planned | 32,935 synthesized, 47,175 placed with scan, tree and repairs | `slice-signoff-3`, `cc7cd90` |
+| Slice utilization | starts at 54% | placed: 48.7% of the free core, 56.6% with the macros over the core (`scripts/metrics.py`) | `figures-4`, `cc7cd90` |
+| Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +38.8 ps, +6.8 ps, 0 router violations | `top-finish-5`, `1d0150e` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not signed off: the whole run had not ended when this was landed; 20 checks passed (electrical, DRC, LVS, slack, corners, crossings, mutants among them), size is open on its pending item, 3 not applicable; in runs of their own on the same layout ir is open (`top-ir-1`) and routing and levels pass (`top-routing-1`); clocks, sdc, constrained and exceptions had not reported | `top-signoff-3`, `cc7cd90` |
+| Top port buffers (sign-off electrical check) | a buffer between every port and its logic | 19 of 19 items pass; all 4,235 ports but the two clocks end on one buffer | `top-electrical-1`, `cc7cd90` |
+| Top cells at synthesis | at most 1.5 x 36,000 | 57,532 (the sign-off's count) | `top-signoff-3`, `cc7cd90` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | VDD 2.07% (14.5 mV at `u_slice5`), VSS within 1.9%; a pending item. The open tools' solver, with the slices alone loaded, reads 2.04% and 1.81% | `top-ir-1`, `cc7cd90`; `top-grid-11`, `9798875` |
+| Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | setup +21.4 ps (SS func); hold +15.15 ps SS, -3.86 ps TT, -7.24 ps FF at the acknowledgment inputs (`ack_seq[100]` into `u_ack_dist`), against the script's port reference; inside the slices +17.05, +11.34 and +6.31 ps | `flat-timing-4`, `1d0150e` |
+| Outline | about twice as tall as wide | 397.3 x 559.4 um, 1.41 | `figures-4`, `cc7cd90` |
+| Channels between slices | at most 12 um | 8.1 um | `figures-4`, `cc7cd90` |
+| Egress per child port | 1,000 flits per 1,000 cycles | 1,000 | bench of `slice-signoff-3` |
+| Intake per slice | 1,000 flits per 1,000 cycles | 1,000 | bench of `slice-signoff-3` |
+| Acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 | bench of `slice-signoff-3` |
+| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-2`, `70ba3d3` |
+| Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `slice-signoff-3`, `cc7cd90` |
+| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-signoff-3`, `top-signoff-3` |
+| SLVT share of cells | at most 32% | 14.5% slice, 22.6% top, 16.8% overall (routed) | `figures-4`, `cc7cd90` |
+| Idle-to-full standard-cell power | at most 15% | 10.8% (11.7 mW idle, 108.7 mW storm, routed netlists with clock trees, leakage included; idle window 122 cycles) | `figures-4`, `cc7cd90` |
+| Summed static drop of top and slice at 1.25 times storm power (own solve, the requirements' SRAM power) | at most 3% | 1.82% (VDD at u_slice5: 6.96 mV top and 3.21 mV slice, times 1.25) | `figures-4`, `cc7cd90` |
+| Scan shift through every chain | every chain | 4 of 4 in the routed slice, 33 of 33 in the routed top | `figures-4`, `cc7cd90` |
 
 Drop maps of both rails at storm power, drawn by `scripts/ir_map.py` from the own solve of
-`ir-sum-2` (each level at its own storm power, the SRAMs at the requirements' figures, worst drop in
+`figures-4` (each level at its own storm power, the SRAMs at the requirements' figures, worst drop in
 each 2 um bin; the top's worst nodes are the points where the solver loads each slice):
 
 ![Top level VDD drop](doc/images/ir_rtx_top_vdd.png)
@@ -62,15 +64,17 @@ Closed:
 - The specification with its floorplan, clocking, resets and review table, the two Murphi protocol
   models (`make model`: the message protocol explores 2.78 million states in 47 s, the slice
   pipeline 2.83 million in 52 s) and a transaction-level reference model (`model/`).
-- The RTL of every unit at full size, the self-checking testbench with its twelve runs and three
-  figures, and the mutant and coverage checks at both levels.
+- The RTL of every unit at full size, the self-checking testbench with its runs and figures, and the
+  mutant and coverage checks at both levels.
 - RTL freeze, declared at commit `b6ede78` (see the specification, RTL freeze). Every later RTL
   change names its reason from a report, a review finding or a failing test; coverage runs in the
-  integration checks.
+  integration checks. The testbench gained two checks since (record `runs/2026-12-23-mutants.rst`).
 - The slice from synthesis to GDS, with routed LEF and a Liberty view for each corner, signed off
-  whole in every mode and corner, with its figures recorded in `runs/signoff.csv`.
-- The top from synthesis to GDS on the slice's routed views, with no routing violation, and the
-  top's own LEF and Liberty views for each corner.
+  whole in every mode and corner on the files of `cc7cd90` (excerpt in `runs/signoff/rtx_slice.txt`,
+  figures in `runs/signoff.csv`).
+- The top from synthesis to GDS on the slice's routed views, with no routing violation, a buffer at
+  every port (records `runs/2026-12-23-top-port-buffers.rst`), and the top's own LEF and Liberty
+  views for each corner.
 - The top's power grid at full strength: dense M8 and M9 straps, dense M7 over the slices, bumps
   written from the grid by `scripts/power_bumps.py` (record `runs/2026-12-22-top-grid.rst`).
 - Flat timing across both levels (`make flat-timing`), the scan shift simulation through every
@@ -81,25 +85,44 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its whole run on the files of `8781673` (excerpt in
-  `runs/signoff/rtx_top.txt`) had reported 24 of its checks at the hand-over, after 8,312 s; clocks, sdc, constrained, exceptions, ir, routing and levels had not reported. Its misses: the size bar (57,532 cells against 54,000), the
-  intake ports with no port buffer (1,584 `res_*` ports wired straight to the slices' pins, no room
-  on the west edge), and the rows of `signoff/pending` that the run still held for checks that now
-  pass (crossings, parasitics, slack, corners and DRC: every item but the row itself passed); those rows are
-  removed. The top's static drop sits at 1.88% and 1.83% in the open tools' solver against 1.9%, with
-  no margin, and stays a pending row until the command reports it.
-- The outline is 1.42 times as tall as wide, against about 2: the east strip needs 120 um for the
-  crossbar's wires, and the slices are wider than planned.
-- Global routing's hold repair inserts about 13,000 buffers on the slices' egress paths into the
-  crossbar: the crossbar gate's clock tree reads 30 to 50 ps later on global routes than in the tree
-  builder's estimate (record `runs/2026-12-22-top-grid.rst`). The clock tree is not rebuilt for it.
-- The idle-to-full figure on the final top (`idle-power-3`) gave no figure: the timer's power report
-  summed the top's groups to 1.02e13 W in the idle window while its instances sum to 2.10 mW. The
-  cause is not known; the 11.1% comes from the build before the scan chain fix.
+- The top is not signed off. Its whole run on the files of `cc7cd90` (`top-signoff-3`, excerpt in
+  `runs/signoff/rtx_top.txt`) had not ended when this was landed: after about 13,000 s, 20 checks
+  had passed, 3 were not applicable and size was open; ir, routing, clocks, sdc, constrained,
+  exceptions and levels had not reported. In runs of their own on the same layout routing and levels
+  pass (`top-routing-1`) and ir is open (`top-ir-1`); clocks, sdc, constrained and exceptions are
+  unreported (the timing audit runs mode by mode, about an hour each on
+  one thread). The two misses, each a row of `signoff/pending`:
+  - size: 57,532 cells against 54,000 (1.5 times the 36,000 planned). The crossbar's port buffers,
+    skids and port registers hold about 17,400 flops. The kit's flops give only an inverted output,
+    and synthesis keeps every register's polarity so that equivalence holds, so most of these flops
+    have an inverter beside them (about 14,000 cells). No register can go without losing function,
+    and no RTL change was made for the count.
+  - ir: VDD 2.07% (14.5 mV at `u_slice5`) against the top's 1.9% share; VSS is within it. The worst
+    node lies among the top slice's supply pins. With the slices 4.32 um off the west edge for the
+    intake port buffers, the die's M8 and M9 straps and the bumps stand 0.34 um and 3 um further
+    west of the slices' straps than in the layout that read 1.88% in the open tools' solver
+    (record `runs/2026-12-23-top-port-buffers.rst`). The grid was not changed for it. The summed
+    drop of top and slice, the requirements' own target, is 1.82% against 3%.
+- The outline is 1.41 times as tall as wide, against about 2: the east strip needs 120 um for the
+  crossbar's wires, and the slices are 273 um wide against 230 planned. `make figures` stops at this
+  check of `scripts/check_floorplan.py`; the figures after it were run one by one.
+- Global routing's hold repair inserts about 13,700 buffers, most on the slices' egress paths into
+  the crossbar: the crossbar gate's clock tree reads 30 to 50 ps later on global routes than in the
+  tree builder's estimate (record `runs/2026-12-22-top-grid.rst`). The clock tree is not rebuilt
+  for it.
+- Flat timing reads hold at the acknowledgment inputs 3.86 ps short at TT and 7.24 ps at FF. The flat
+  script sets each port's input delay from the mean clock arrival over both levels' registers,
+  while the skid registers behind those inputs sit on a later branch of the crossbar gate's tree.
+  The top's own timing, with its constraints' input delays, meets hold there. Nothing was changed
+  for it; the real margin depends on the driving block's clock arrival.
+- Surviving mutants: 7 in the slice (3 of the 30 drawn over all modules, 4 of the 20 in control
+  logic) and 1 of the 20 in control logic at the top, each read against the RTL and the
+  specification (record `runs/2026-12-23-mutants.rst`); none was proved equivalent.
 - The crossing entries for the reset pins in shift and for the scan inputs into the slices are taken
   on their written reasons; the check does not verify them, and shift mode is not searched.
 - The own drop figures count the SRAMs at the requirements' 2.0 and 1.2 mW; the sign-off command
   counts each slice at the 52.2 mW of its own run, with its memories' Liberty power.
+- The idle-to-full figure uses an idle window of 122 cycles and leaves glitch power out.
 
 ## Building
 
