@@ -203,19 +203,27 @@ flat-timing: $(TOP)/finish.v $(SLICE)/finish.v \
 # Own figures on the routed levels
 # Idle-to-full power and the storm activity from the testbench, SLVT share, slice
 # utilization, the top's floorplan and channels, the summed static drop at 1.25 times
-# storm power, and the drop maps of both levels.
+# storm power, and the drop maps of both levels. Every part runs, and the target fails
+# at the end, naming each part that failed.
 ROUTED_VIEWS := --slice-lef $(SLICE)/abstract/rtx_slice.lef --slice-lib $(SLICE)/abstract/rtx_slice_tt.lib
 figures: $(TOP)/rtx_top.gds $(SLICE)/rtx_slice.gds
+	@failed=""; \
 	python3 scripts/idle_power.py --top-netlist $(TOP)/finish.v --slice-netlist $(SLICE)/finish.v \
-	  --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) --threads $(THREADS)
-	python3 scripts/vt_share.py --slice-def $(SLICE)/finish.def --top-def $(TOP)/finish.def --lef-dir $(PLATFORM_DIR)/lef
-	python3 scripts/metrics.py --def $(SLICE)/place.def --lef-dir $(PLATFORM_DIR)/lef
+	  --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) --threads $(THREADS) \
+	  || failed="$$failed idle-power"; \
+	python3 scripts/vt_share.py --slice-def $(SLICE)/finish.def --top-def $(TOP)/finish.def --lef-dir $(PLATFORM_DIR)/lef \
+	  || failed="$$failed slvt"; \
+	python3 scripts/metrics.py --def $(SLICE)/place.def --lef-dir $(PLATFORM_DIR)/lef || failed="$$failed utilization"; \
 	python3 scripts/check_floorplan.py --level rtx_top --def $(TOP)/place.def --floorplan-def $(TOP)/scan.def \
-	  --config flow/rtx_top/config.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(SLICE)/abstract/rtx_slice.lef
-	python3 scripts/ir_drop.py --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) \
-	  --threads $(THREADS)
-	python3 scripts/ir_map.py --level rtx_top --out build/metrics/ir_maps
-	python3 scripts/ir_map.py --level rtx_slice --out build/metrics/ir_maps
+	  --config flow/rtx_top/config.tcl --lef-dir $(PLATFORM_DIR)/lef --lef $(SLICE)/abstract/rtx_slice.lef \
+	  || failed="$$failed top-floorplan"; \
+	if python3 scripts/ir_drop.py --top-def $(TOP)/finish.def --slice-def $(SLICE)/finish.def $(ROUTED_VIEWS) \
+	  --threads $(THREADS); then \
+	  for level in rtx_top rtx_slice; do \
+	    python3 scripts/ir_map.py --level $$level --out build/metrics/ir_maps || failed="$$failed ir-map-$$level"; \
+	  done; \
+	else failed="$$failed summed-drop ir-maps"; fi; \
+	if [ -n "$$failed" ]; then echo "figures: failed:$$failed"; exit 1; fi; echo "figures: every part ran and passed"
 
 # Whole sign-off from a clean checkout
 # Both levels go to GDS and their views; the committed bump sources must be those of the

@@ -8,6 +8,8 @@ import glob
 import re
 import sys
 
+import figure_common
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = {"rtx_slice": "M6", "rtx_top": "M7"}
 failures = []
@@ -28,22 +30,6 @@ def read_config(path):
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}\"")
     return settings
-
-
-# Read cell sizes from LEF files
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                    macro = None
-    return sizes
 
 
 # Read the parts of a DEF that the check needs
@@ -187,7 +173,7 @@ def main():
 
     print(f"check of {level}: {arguments.def_file} against {arguments.config}")
     settings = read_config(arguments.config)
-    sizes = read_sizes(glob.glob(arguments.lef_dir + "/*.lef") + arguments.lef)
+    sizes = figure_common.read_lef_sizes("check_floorplan", glob.glob(arguments.lef_dir + "/*.lef") + arguments.lef)
     placed = read_def(arguments.def_file)
     scanned = read_def(arguments.floorplan_def)
     die = placed["die"]

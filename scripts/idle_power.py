@@ -4,9 +4,9 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
-import time
+
+import figure_common
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT_MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -127,20 +127,11 @@ endmodule
 
 
 def fail(message):
-    print(f"idle_power: ERROR {message}")
-    sys.exit(2)
+    figure_common.fail("idle_power", message)
 
 
 def run(command, log_path, cwd=ROOT, env=None):
-    print(f"idle_power: running {' '.join(command[:3])} ... (log {os.path.relpath(log_path, ROOT)})", flush=True)
-    start = time.time()
-    with open(log_path, "w") as log:
-        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, env=env)
-    print(f"idle_power: done in {time.time() - start:.0f} s, exit {status}", flush=True)
-    if status != 0:
-        with open(log_path) as log:
-            print("".join(log.readlines()[-15:]))
-        fail(f"{command[0]} exited {status}, see {log_path}")
+    figure_common.run("idle_power", command, log_path, cwd, env)
 
 
 # Collect the cell masters that a netlist instantiates

@@ -6,33 +6,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set def_file $::env(POWER_DEF)
 set windows [expr {[info exists ::env(POWER_WINDOWS)] ? $::env(POWER_WINDOWS) : {idle storm}}]
 
-# Read the physical views
+# Read the physical views and the typical corner
 puts "idle_power: reading the views of $level"
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-}
-if {$level eq "rtx_slice"} {
-  read_lef $platform_dir/lef/fakeram_256x64.lef
-  read_lef $platform_dir/lef/fakeregfile_64x64.lef
-} else {
-  read_lef $::env(POWER_SLICE_LEF)
-}
-
-# Read the typical corner
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_211120.lib.gz
-  }
-}
-if {$level eq "rtx_slice"} {
-  read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
-  read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
-} else {
-  read_liberty $::env(POWER_SLICE_LIB)
-}
+source [file join [file dirname [info script]] level_views.tcl]
+read_level_views $platform_dir $level $::env(POWER_SLICE_LEF) $::env(POWER_SLICE_LIB)
 
 # Read the placed layout and its constraints
 read_def $def_file

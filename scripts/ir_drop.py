@@ -4,10 +4,10 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
-import time
 import tomllib
+
+import figure_common
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLICES = 6
@@ -15,20 +15,11 @@ MEMORY_POWER_W = {"fakeram_256x64": 2.0e-3, "fakeregfile_64x64": 1.2e-3}
 
 
 def fail(message):
-    print(f"ir_drop: ERROR {message}")
-    sys.exit(2)
+    figure_common.fail("ir_drop", message)
 
 
 def run(command, log_path, env):
-    print(f"ir_drop: running {' '.join(command[:2])} ... (log {os.path.relpath(log_path, ROOT)})", flush=True)
-    start = time.time()
-    with open(log_path, "w") as log:
-        status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, env=env)
-    print(f"ir_drop: done in {time.time() - start:.0f} s, exit {status}", flush=True)
-    if status != 0:
-        with open(log_path) as log:
-            print("".join(log.readlines()[-15:]))
-        fail(f"{command[0]} exited {status}, see {log_path}")
+    figure_common.run("ir_drop", command, log_path, env=env)
 
 
 # Read the memory instances of a DEF

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import figure_common
+
 PLAN_PCT = 54.0
 ROW_HEIGHT = 0.27
 PHYSICAL_FILL = ("FILLER", "DECAP")
@@ -15,28 +17,7 @@ RECT = re.compile(r"^\s*-\s+PLACEMENT.*RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s
 
 
 def fail(message):
-    print(f"metrics: ERROR {message}")
-    sys.exit(2)
-
-
-# Read cell and macro sizes from LEF files
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            fail(f"missing LEF {path}")
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words and words[0] == "SIZE":
-                    if len(words) < 4:
-                        fail(f"{path}: cannot read the size of {macro}: {line.strip()}")
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                    macro = None
-    return sizes
+    figure_common.fail("metrics", message)
 
 
 # Read rows, components and placement blockages
@@ -113,7 +94,7 @@ def main():
             ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef")]
     print(f"metrics: reading sizes from {arguments.lef_dir} and {arguments.def_file}")
-    sizes = read_sizes(lefs)
+    sizes = figure_common.read_lef_sizes("metrics", lefs)
     units, rows, components, blockages = read_def(arguments.def_file)
 
     # Measure the core from the rows

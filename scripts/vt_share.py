@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import figure_common
+
 LIMIT_PCT = 32.0
 SLICES = 6
 VT_OF_SUFFIX = {"SL": "SLVT", "R": "RVT", "L": "LVT", "SRAM": "SRAM"}
@@ -13,28 +15,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+([A-Za-z_]\w*)(\s|$)")
 
 
 def fail(message):
-    print(f"vt_share: ERROR {message}")
-    sys.exit(2)
-
-
-# Read cell sizes from the kit's LEF files
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            fail(f"missing LEF {path}")
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words and words[0] == "SIZE":
-                    if len(words) < 4:
-                        fail(f"{path}: cannot read the size of {macro}: {line.strip()}")
-                    sizes[macro] = float(words[1]) * float(words[3])
-                    macro = None
-    return sizes
+    figure_common.fail("vt_share", message)
 
 
 # Count a DEF's components by threshold voltage
@@ -92,7 +73,8 @@ def main():
     # Read the cell sizes
     lefs = [os.path.join(arguments.lef_dir, f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in ("L", "R", "SL")]
     print(f"vt_share: reading cell sizes from {arguments.lef_dir}")
-    sizes = read_sizes(lefs)
+    sizes = {macro: width * height for macro, (width, height)
+             in figure_common.read_lef_sizes("vt_share", lefs).items()}
 
     # Count each level
     levels = {}
