@@ -97,3 +97,4 @@ figures-4,engine,metrics,,,,,,,,,cc7cd90,idle 11.723 mW against storm 108.690 mW
 top-ir-1,rtx_top,signoff-ir,,,,,,123653,,,cc7cd90,signoff run --only ir,electrical: VDD 2.0696% (14.5 mV at u_slice5 140.8 514.1) against 1.9%; VSS passes at 1.90%; 9603 s beside the whole run
 top-signoff-3,rtx_top,signoff,,,,,,,,,cc7cd90,whole run not ended at landing (about 13000 s): 20 passed incl. electrical drc lvs slack corners crossings mutants; size open (pending); 3 N/A; ir routing clocks sdc constrained exceptions levels not reported; ir in top-ir-1
 top-routing-1,rtx_top,signoff-routing,,,,,,,,,cc7cd90,signoff run --only routing,levels: routing 6 of 6 and levels 1 of 1 passed; wire length 2.09 m
+figures-5,engine,metrics,,,,,,,,,1511380,make figures at 4 threads on the figure scripts that share figure_common.py and level_views.tcl: every part ran and the target failed only on top-floorplan (outline 1.41); idle 11.723 mW storm 108.690 mW (10.8%); SLVT 14.5% 22.6% 16.8%; utilization 48.7% and 56.6%; summed drop 1.82%; the four drop maps byte-equal to figures-4; about 5600 s beside the top's whole sign-off run

@@ -104,8 +104,8 @@ Open:
     (record `runs/2026-12-23-top-port-buffers.rst`). The grid was not changed for it. The summed
     drop of top and slice, the requirements' own target, is 1.82% against 3%.
 - The outline is 1.41 times as tall as wide, against about 2: the east strip needs 120 um for the
-  crossbar's wires, and the slices are 273 um wide against 230 planned. `make figures` stops at this
-  check of `scripts/check_floorplan.py`; the figures after it were run one by one.
+  crossbar's wires, and the slices are 273 um wide against 230 planned. `make figures` runs every
+  part and then fails on this check of `scripts/check_floorplan.py`.
 - Global routing's hold repair inserts about 13,700 buffers, most on the slices' egress paths into
   the crossbar: the crossbar gate's clock tree reads 30 to 50 ps later on global routes than in the
   tree builder's estimate (record `runs/2026-12-22-top-grid.rst`). The clock tree is not rebuilt
@@ -136,7 +136,7 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms
 | `make gds-slice abstract-slice` | clock tree, routing, ECO, finish, GDS and the slice's LEF and Liberty views |
 | `make place-top`, `make gds-top abstract-top` | the top through placement, routing, GDS and its LEF and Liberty views, on the slice's routed views |
 | `make flat-timing` | setup and hold of both levels read flat, each corner and mode |
-| `make figures` | idle-to-full power, SLVT share, slice utilization, the top's floorplan check, the summed drop and its maps |
+| `make figures` | idle-to-full power, SLVT share, slice utilization, the top's floorplan check, the summed drop and its maps; every part runs, and the target fails naming the parts that failed |
 | `make signoff` | everything above from a clean checkout, then the sign-off command on both levels |
 | `make model` | the two Murphi protocol models (installs the Debian package `rumur`) |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
