@@ -14,3 +14,19 @@ rtx_slice,setup_slack_ns,0.033922
 rtx_slice,synth_cells,32935
 rtx_slice,timed_endpoints,50165
 rtx_slice,wire_length_um,732145
+rtx_top,bench_ack_merges_per_kcycle,1000
+rtx_top,bench_egress_flits_per_kcycle,1000
+rtx_top,bench_intake_flits_per_kcycle,1000
+rtx_top,cell_area_um2,15376
+rtx_top,core_area_um2,221553
+rtx_top,die_area_um2,222283
+rtx_top,excepted_endpoints,1014
+rtx_top,exceptions,12
+rtx_top,hold_slack_ns,0.008282
+rtx_top,max_delays_ns,1.06667
+rtx_top,period_ns,1.06667
+rtx_top,power_mw,357.063
+rtx_top,setup_slack_ns,0.037064
+rtx_top,synth_cells,57664
+rtx_top,timed_endpoints,124068
+rtx_top,wire_length_um,2.09038e+06
