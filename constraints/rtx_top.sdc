@@ -78,25 +78,33 @@ set_output_delay {*}$fabric_outside -max 1800 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Test ports
-# Scan data carries nothing in the functional modes, where its ports get no outside
-# delay, only so that every path stays timed; in shift the tester takes 40% of the
-# period on each side. The fabric chain's ports are timed on hclk.
+# In shift the tester takes 40% of the period on each side. Scan data carries nothing
+# in the functional modes: scan_out and the test controls get no outside delay there,
+# only so that every path stays timed, and scan_in keeps the intake's functional budget
+# of 430 ps, since a budget against the mean clock arrival must lie above zero. Setup
+# from scan_in is dropped in those modes (below), so that budget binds no path; hold
+# keeps its zero minimum. The fabric chain's ports are timed on hclk.
 if {$rtx_mode eq "shift"} {
   set test_budget 4000
+  set scan_in_budget 4000
 } else {
   set test_budget 0
+  set scan_in_budget 430
 }
 set core_chains {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend core_chains $chain
 }
-set test_inputs [get_ports [concat {scan_en test_mode} [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set test_controls [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set test_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core_outside -max $test_budget $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+set_input_delay {*}$core_outside -max $test_budget $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+set_input_delay {*}$core_outside -max $scan_in_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
-set_input_delay {*}$fabric_outside -max $test_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$fabric_outside -max $scan_in_budget [get_ports {scan_in[32]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$fabric_outside -max $test_budget [get_ports {scan_out[32]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
