@@ -11,6 +11,11 @@ TOP := build/rtx_top
 design_files = $(shell python3 scripts/design_files.py designs/$(1).json)
 FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl tools/tools.mk
 
+# Inputs of every layout stage after the floorplan: level
+# Settings of a later stage leave the database before it unchanged, so each stage hashes
+# the level's settings and constraints itself.
+back_end_inputs = flow/$(1)/config.tcl constraints/$(1).sdc constraints/$(1)_func.sdc $(FLOW_COMMON)
+
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice gds-slice abstract-slice \
   synth-top floorplan-top place-top cts-top route-top finish-top gds-top abstract-top \
   ci-flow equiv-slice early check-floorplan check-floorplan-fails pictures \
@@ -54,7 +59,7 @@ $(SLICE)/floorplan.sig: $(SLICE)/synth.v flow/floorplan.tcl flow/rtx_slice/confi
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.sig
 	$(call timed,$(call layout_stage,rtx_slice,floorplan),floorplan)
 
-$(SLICE)/pdn.sig: $(SLICE)/floorplan.odb flow/pdn.tcl FORCE
+$(SLICE)/pdn.sig: $(SLICE)/floorplan.odb flow/pdn.tcl $(call back_end_inputs,rtx_slice) FORCE
 	$(input_signature)
 
 $(SLICE)/pdn.odb: $(SLICE)/pdn.sig
@@ -63,13 +68,13 @@ $(SLICE)/pdn.odb: $(SLICE)/pdn.sig
 floorplan-slice: $(SLICE)/pdn.odb
 
 # Slice scan and placement
-$(SLICE)/scan.sig: $(SLICE)/pdn.odb flow/scan.tcl FORCE
+$(SLICE)/scan.sig: $(SLICE)/pdn.odb flow/scan.tcl $(call back_end_inputs,rtx_slice) FORCE
 	$(input_signature)
 
 $(SLICE)/scan.odb: $(SLICE)/scan.sig
 	$(call timed,$(call layout_stage,rtx_slice,scan),scan)
 
-$(SLICE)/place.sig: $(SLICE)/scan.odb flow/place.tcl FORCE
+$(SLICE)/place.sig: $(SLICE)/scan.odb flow/place.tcl $(call back_end_inputs,rtx_slice) FORCE
 	$(input_signature)
 
 $(SLICE)/place.odb: $(SLICE)/place.sig
@@ -77,9 +82,6 @@ $(SLICE)/place.odb: $(SLICE)/place.sig
 	@cat $(SLICE)/reports/place_summary.txt
 
 place-slice: $(SLICE)/place.odb
-
-# Inputs of every stage behind placement: level
-back_end_inputs = flow/$(1)/config.tcl constraints/$(1).sdc constraints/$(1)_func.sdc $(FLOW_COMMON)
 
 # Layout stage of a level behind placement: level, stage, previous stage, summary
 define layout_step
@@ -157,7 +159,7 @@ $(TOP)/floorplan.sig: $(TOP)/synth.v $(SLICE_VIEWS) flow/floorplan.tcl flow/rtx_
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sig
 	$(call timed,$(call layout_stage,rtx_top,floorplan),floorplan)
 
-$(TOP)/pdn.sig: $(TOP)/floorplan.odb flow/pdn.tcl FORCE
+$(TOP)/pdn.sig: $(TOP)/floorplan.odb flow/pdn.tcl $(call back_end_inputs,rtx_top) FORCE
 	$(input_signature)
 
 $(TOP)/pdn.odb: $(TOP)/pdn.sig
@@ -166,13 +168,13 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sig
 floorplan-top: $(TOP)/pdn.odb
 
 # Top scan and placement
-$(TOP)/scan.sig: $(TOP)/pdn.odb flow/scan.tcl FORCE
+$(TOP)/scan.sig: $(TOP)/pdn.odb flow/scan.tcl $(call back_end_inputs,rtx_top) FORCE
 	$(input_signature)
 
 $(TOP)/scan.odb: $(TOP)/scan.sig
 	$(call timed,$(call layout_stage,rtx_top,scan),scan)
 
-$(TOP)/place.sig: $(TOP)/scan.odb flow/place.tcl FORCE
+$(TOP)/place.sig: $(TOP)/scan.odb flow/place.tcl $(call back_end_inputs,rtx_top) FORCE
 	$(input_signature)
 
 $(TOP)/place.odb: $(TOP)/place.sig
