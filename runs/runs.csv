@@ -100,3 +100,4 @@ top-routing-1,rtx_top,signoff-routing,,,,,,,,,cc7cd90,signoff run --only routing
 figures-5,engine,metrics,,,,,,,,,1511380,make figures at 4 threads on the figure scripts that share figure_common.py and level_views.tcl: every part ran and the target failed only on top-floorplan (outline 1.41); idle 11.723 mW storm 108.690 mW (10.8%); SLVT 14.5% 22.6% 16.8%; utilization 48.7% and 56.6%; summed drop 1.82%; the four drop maps byte-equal to figures-4; about 5600 s beside the top's whole sign-off run
 top-signoff-4,rtx_top,signoff,37.1,,8.3,,0,57664,,,fd88f0e,whole run in every mode and corner (design bench constraints and layout of cc7cd90) at -j 7: SIGNOFF FAIL after 21192 s; 26 passed; size and ir open (pending; VDD 2.0696%); sdc failed 28 of 30 on the 24 core-chain scan inputs into the slices in func and mbist (not pending at run time; now a pending row); clocks constrained exceptions routing levels goals pass; 5 N/A
 top-rebuild-1,rtx_top,synthesis-to-abstract,,,,,,57670,,,96a4a91,the top rebuilt from the constraints with the scan inputs' 430 ps budget in func and mbist (a fresh build folder holding the slice's views; make gds-top abstract-top at 8 threads; 320 s): synthesis netlist and every stage database from floorplan to finish plus the routed netlist DEF SPEF GDS LEF and the three Liberty views byte-equal to those of the layout built before the change
+top-rebuild-2,engine,grid-to-abstract,,,,,,,,,ed67d3d,both levels with the grid scan and placement stages hashing their level's settings and constraints (make gds-slice abstract-slice gds-top abstract-top at 8 threads on a copy of the build folder; 295 s): the slice redid grid scan and placement and the top every stage from synthesis; placed and routed databases netlists DEF SPEF GDS LEF and Liberty views of both levels byte-equal to those before
