@@ -148,6 +148,11 @@ to 23 are the slices', four each, chains 24 to 31 the top's core logic and chain
 logic. A chain holds about 1,500 flops (estimate), and the exact lengths are in the scan report of the
 final netlist. Memory BIST runs at speed from the register port and needs no test pins.
 
+In shift, the tester may take 4 ns on each side of the 10 ns period at the scan ports, counted like
+the functional budgets from the mean clock arrival (``hclk`` for chain 32). In the functional and memory
+test modes the scan inputs carry a 430 ps budget only so that they stay timed. Setup from them is not
+checked there, because ``scan_en`` is held low and no scan data is captured.
+
 Views delivered
 ---------------
 
