@@ -101,3 +101,4 @@ figures-5,engine,metrics,,,,,,,,,1511380,make figures at 4 threads on the figure
 top-signoff-4,rtx_top,signoff,37.1,,8.3,,0,57664,,,fd88f0e,whole run in every mode and corner (design bench constraints and layout of cc7cd90) at -j 7: SIGNOFF FAIL after 21192 s; 26 passed; size and ir open (pending; VDD 2.0696%); sdc failed 28 of 30 on the 24 core-chain scan inputs into the slices in func and mbist (not pending at run time; now a pending row); clocks constrained exceptions routing levels goals pass; 5 N/A
 top-rebuild-1,rtx_top,synthesis-to-abstract,,,,,,57670,,,96a4a91,the top rebuilt from the constraints with the scan inputs' 430 ps budget in func and mbist (a fresh build folder holding the slice's views; make gds-top abstract-top at 8 threads; 320 s): synthesis netlist and every stage database from floorplan to finish plus the routed netlist DEF SPEF GDS LEF and the three Liberty views byte-equal to those of the layout built before the change
 top-rebuild-2,engine,grid-to-abstract,,,,,,,,,ed67d3d,both levels with the grid scan and placement stages hashing their level's settings and constraints (make gds-slice abstract-slice gds-top abstract-top at 8 threads on a copy of the build folder; 295 s): the slice redid grid scan and placement and the top every stage from synthesis; placed and routed databases netlists DEF SPEF GDS LEF and Liberty views of both levels byte-equal to those before
+top-signoff-5,rtx_top,signoff,37.1,,8.3,,0,57664,,,96a4a91,whole run in every mode and corner (design bench and layout of cc7cd90; layout byte-equal on these files by top-rebuild-1) at -j 7: SIGNOFF OPEN after 24020 s; 27 passed incl. sdc 30 of 30 clocks constrained exceptions routing levels goals slack corners drc lvs; size and ir open on their pending rows (VDD 2.0696%); 5 N/A

@@ -17,7 +17,10 @@ and, where it decided something, a record in [runs/](runs/).
 
 The figures come from the runs named, built from the commit given. Both levels were last rebuilt
 from an empty build folder on the files of `cc7cd90` (the layout flow of `1d0150e`), with every
-stage's figures equal to the builds before it.
+stage's figures equal to the builds before it. The top's constraints changed at `96a4a91` (the scan
+inputs' budget outside shift), and both levels were rebuilt on the files of `96a4a91` and `ed67d3d`:
+every database, netlist, DEF, SPEF, GDS and view is byte-equal to the layout before
+(`top-rebuild-1`, `top-rebuild-2`), so the layout figures of `cc7cd90` stand for the current files.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -30,10 +33,10 @@ stage's figures equal to the builds before it.
 | Slice cells | about 24,000 planned | 32,935 synthesized, 47,175 placed with scan, tree and repairs | `slice-signoff-3`, `cc7cd90` |
 | Slice utilization | starts at 54% | placed: 48.7% of the free core, 56.6% with the macros over the core (`scripts/metrics.py`) | `figures-4`, `cc7cd90` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +38.8 ps, +6.8 ps, 0 router violations | `top-finish-5`, `1d0150e` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not signed off: the whole run ended SIGNOFF FAIL after 21,192 s; 26 checks passed, 5 not applicable; size and ir open on their pending items; sdc failed on an item that was not yet pending (24 scan inputs into the slices in func and mbist), now a pending item | `top-signoff-4`, `fd88f0e` (design, bench, constraints and layout of `cc7cd90`) |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not signed off: the whole run ended SIGNOFF OPEN after 24,020 s; 27 checks passed, 5 not applicable; size and ir open on their pending items | `top-signoff-5`, `96a4a91` (design, bench and layout of `cc7cd90`) |
 | Top port buffers (sign-off electrical check) | a buffer between every port and its logic | 19 of 19 items pass; all 4,235 ports but the two clocks end on one buffer | `top-electrical-1`, `cc7cd90` |
-| Top cells at synthesis | at most 1.5 x 36,000 | 57,532 (the sign-off's count) | `top-signoff-4`, `fd88f0e` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | VDD 2.07% (14.5 mV at `u_slice5`), VSS within 1.9%; a pending item. The open tools' solver, with the slices alone loaded, reads 2.04% and 1.81% | `top-signoff-4`, `fd88f0e`; `top-grid-11`, `9798875` |
+| Top cells at synthesis | at most 1.5 x 36,000 | 57,532 (the sign-off's count) | `top-signoff-5`, `96a4a91` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | VDD 2.07% (14.5 mV at `u_slice5`), VSS within 1.9%; a pending item. The open tools' solver, with the slices alone loaded, read 2.04% and 1.81% | `top-signoff-5`, `96a4a91`; `top-grid-11`, `9798875` |
 | Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | setup +21.4 ps (SS func); hold +15.15 ps SS, -3.86 ps TT, -7.24 ps FF at the acknowledgment inputs (`ack_seq[100]` into `u_ack_dist`), against the script's port reference; inside the slices +17.05, +11.34 and +6.31 ps | `flat-timing-4`, `1d0150e` |
 | Outline | about twice as tall as wide | 397.3 x 559.4 um, 1.41 | `figures-4`, `cc7cd90` |
 | Channels between slices | at most 12 um | 8.1 um | `figures-4`, `cc7cd90` |
@@ -42,7 +45,7 @@ stage's figures equal to the builds before it.
 | Acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 | bench of `slice-signoff-3` |
 | Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-2`, `70ba3d3` |
 | Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | `slice-signoff-3`, `cc7cd90` |
-| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-signoff-3`, `top-signoff-4` |
+| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-signoff-3`, `top-signoff-5` |
 | SLVT share of cells | at most 32% | 14.5% slice, 22.6% top, 16.8% overall (routed) | `figures-4`, `cc7cd90` |
 | Idle-to-full standard-cell power | at most 15% | 10.8% (11.7 mW idle, 108.7 mW storm, routed netlists with clock trees, leakage included; idle window 122 cycles) | `figures-4`, `cc7cd90` |
 | Summed static drop of top and slice at 1.25 times storm power (own solve, the requirements' SRAM power) | at most 3% | 1.82% (VDD at u_slice5: 6.96 mV top and 3.21 mV slice, times 1.25) | `figures-4`, `cc7cd90` |
@@ -77,6 +80,10 @@ Closed:
   views for each corner.
 - The top's power grid at full strength: dense M8 and M9 straps, dense M7 over the slices, bumps
   written from the grid by `scripts/power_bumps.py` (record `runs/2026-12-22-top-grid.rst`).
+- The top's constraints in every mode, judged by the sign-off command's timing checks in its whole
+  run (`top-signoff-5`: sdc 30 of 30, clocks, constrained and exceptions pass). Outside shift the scan
+  inputs now keep the intake's 430 ps budget, since a budget of 0 ns against the mean clock arrival
+  failed on the 24 scan inputs into the slices in `top-signoff-4`. Setup from them stays false there.
 - Flat timing across both levels (`make flat-timing`), the scan shift simulation through every
   chain of both routed levels, the four-state check that no control output is unknown after reset
   (`make scan-sim-slice scan-sim-top xcheck`), and the own figures (`make figures`).
@@ -85,11 +92,11 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its whole run on the files of `fd88f0e` (`top-signoff-4`, excerpt in
-  `runs/signoff/rtx_top.txt`; the design, bench, constraints and layout are those of `cc7cd90`) ended
-  SIGNOFF FAIL after 21,192 s, in every mode and corner: 26 checks passed (clocks,
-  constrained, exceptions, routing, levels, electrical, slack, corners, DRC and LVS among them), 5 were
-  not applicable, and three missed, each now a row of `signoff/pending`:
+- The top is not signed off. Its whole run on the files of `96a4a91` (`top-signoff-5`, excerpt in
+  `runs/signoff/rtx_top.txt`; the design, bench and layout are those of `cc7cd90`) ended SIGNOFF
+  OPEN after 24,020 s, in every mode and corner: 27 checks passed (clocks, sdc,
+  constrained, exceptions, routing, levels, electrical, slack, corners, DRC and LVS among them), 5
+  were not applicable, and the two that missed are rows of `signoff/pending`:
   - size: 57,532 cells against 54,000 (1.5 times the 36,000 planned). The crossbar's port buffers,
     skids and port registers hold about 17,400 flops. The kit's flops give only an inverted output,
     and synthesis keeps every register's polarity so that equivalence holds, so most of these flops
@@ -101,13 +108,6 @@ Open:
     west of the slices' straps than in the layout that read 1.88% in the open tools' solver
     (record `runs/2026-12-23-top-port-buffers.rst`). The grid was not changed for it. The summed
     drop of top and slice, the requirements' own target, is 1.82% against 3%.
-  - sdc: in func and mbist the check fails the 24 core-chain scan inputs that feed the slices
-    (`scan_in[0]` to `[23]`): "[0, 0] ns against the mean clock arrival at SS (max above 0)". The
-    constraints give every scan input 0 ns against the top's mean clock arrival in these modes, and
-    setup from them is false there. The top's own chains and the fabric chain, under the same lines,
-    pass; these 24 ports reach only registers inside the slices, whose mean clock arrival differs from
-    the top's reference register, which is the likely cause. Not yet resolved, and the constraints were
-    not changed: a change needs the timing audit again, about an hour per mode.
 - The outline is 1.41 times as tall as wide, against about 2: the east strip needs 120 um for the
   crossbar's wires, and the slices are 273 um wide against 230 planned. `make figures` runs every
   part and then fails on this check of `scripts/check_floorplan.py`.
