@@ -13,7 +13,6 @@ KIT_MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_2010
                    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 SLICES = 6
 LIMIT_PCT = 15.0
-SETTLE_CYCLES = 16
 
 # Model the registers and clock gates
 # The kit's sequential models are built on primitive tables, which Verilator does not
@@ -53,8 +52,8 @@ EMPTY_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 # Control the dump of each workload
 # Verilator's activity file counts from time 0 wherever the dump starts, so each window
-# is the difference of two runs with one seed that stop at its first and at its last
-# cycle. A scan run lists the stretches in which every slice clock is stopped.
+# is the difference of two runs with one seed: one stops where the bench opens its
+# measurement window and one a fixed number of cycles later.
 WINDOW_MODULE = """`timescale 1ns/1ps
 // Power dump window
 module power_window;
@@ -65,8 +64,6 @@ module power_window;
   string dump_file;
   int stop_at;
   int cycle_count;
-  int quiet_start;
-  bit quiet;
   logic [5:0] slice_clocks;
 
   assign slice_clocks = {bench.dut.u_slice5.clk, bench.dut.u_slice4.clk, bench.dut.u_slice3.clk,
@@ -78,14 +75,12 @@ module power_window;
       $display("window: +mode and +stop_at are needed");
       $fatal(1);
     end
-    if (mode != "scan") begin
-      if (!$value$plusargs("dump=%s", dump_file)) begin
-        $display("window: +dump is needed");
-        $fatal(1);
-      end
-      $dumpfile(dump_file);
-      $dumpvars(0, bench.dut);
+    if (!$value$plusargs("dump=%s", dump_file)) begin
+      $display("window: +dump is needed");
+      $fatal(1);
     end
+    $dumpfile(dump_file);
+    $dumpvars(0, bench.dut);
   end
 
   task automatic stop(input string reason);
@@ -99,15 +94,6 @@ module power_window;
   always @(posedge bench.clk) begin
     #0.1;
     cycle_count++;
-    if (!quiet && slice_clocks == 6'b0 && bench.rst_n) begin
-      quiet = 1;
-      quiet_start = cycle_count;
-    end else if (quiet && slice_clocks != 6'b0) begin
-      quiet = 0;
-      if (mode == "scan") begin
-        $display("window: quiet from %0d to %0d", quiet_start, cycle_count - 1);
-      end
-    end
     if (mode == "measure" && bench.meas_on) begin
       stop("measurement starts");
     end else if (cycle_count >= stop_at) begin
@@ -380,7 +366,7 @@ def read_stop(log_path, name):
     stop = None
     with open(log_path) as handle:
         for line in handle:
-            if line.startswith("window:") and "quiet from" not in line:
+            if line.startswith("window:"):
                 print(f"  {line.strip()}")
             match = re.match(r"window: \w+ stops at cycle (\d+) \((\d+) ps\)", line)
             if match:
@@ -438,8 +424,7 @@ def main():
     parser.add_argument("--slice-lib", default="build/rtx_slice/rtx_slice.lib")
     parser.add_argument("--out", default="build/metrics/idle_power")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--scan-cycles", type=int, default=3000)
-    parser.add_argument("--idle-cycles", type=int, default=400)
+    parser.add_argument("--idle-cycles", type=int, default=2000)
     parser.add_argument("--storm-cycles", type=int, default=1500)
     parser.add_argument("--reuse-build", action="store_true", help="keep a simulator build that exists")
     arguments = parser.parse_args()
@@ -480,26 +465,7 @@ def main():
                    "--Mdir", os.path.join(out, "obj_dir"), "-o", "power_window"] + sources
         run(command, os.path.join(out, "build.log"))
 
-    # Find the longest stretch with every slice clock stopped
     simulation = [binary, "+verilator+rand+reset+2", "+verilator+seed+1"]
-    log_path = os.path.join(out, "scan.log")
-    run(simulation + ["+test=idle", "+mode=scan", f"+stop_at={arguments.scan_cycles}"], log_path)
-    read_stop(log_path, "scan")
-    stretches = []
-    with open(log_path) as handle:
-        for line in handle:
-            match = re.match(r"window: quiet from (\d+) to (\d+)", line)
-            if match:
-                stretches.append((int(match.group(2)) - int(match.group(1)) + 1, int(match.group(1))))
-    if not stretches:
-        fail(f"scan: no cycle with every slice clock stopped in {arguments.scan_cycles} cycles, see {log_path}")
-    length, first = max(stretches)
-    print(f"idle_power: {len(stretches)} stretches with every slice clock stopped, the longest "
-          f"{length} cycles from cycle {first}")
-    if length < 2 * SETTLE_CYCLES:
-        fail(f"scan: the longest stretch, {length} cycles, is too short for a window")
-    idle_start = first + SETTLE_CYCLES
-    idle_end = min(first + length - 1, idle_start + arguments.idle_cycles)
 
     # Run each workload to the start and to the end of its window
     def dump_run(name, test, mode, stop_at):
@@ -513,12 +479,12 @@ def main():
             fail(f"{name}: no activity file {saif}")
         return stop
 
-    windows = {}
+    # The idle window must begin and end with every slice asleep
+    windows = {"idle_start": dump_run("idle_start", "idle", "measure", 100000)}
+    windows["idle_end"] = dump_run("idle_end", "idle", "dump", windows["idle_start"][0] + arguments.idle_cycles)
     for name in ("idle_start", "idle_end"):
-        stop = dump_run(name, "idle", "dump", idle_start if name == "idle_start" else idle_end)
-        if stop[2] != "000000":
-            fail(f"{name}: a slice clock runs at cycle {stop[0]}")
-        windows[name] = stop
+        if windows[name][2] != "000000":
+            fail(f"{name}: a slice clock runs at cycle {windows[name][0]}")
     windows["storm_start"] = dump_run("storm_start", "storm", "measure", 100000)
     windows["storm_end"] = dump_run("storm_end", "storm", "dump", windows["storm_start"][0] + arguments.storm_cycles)
     cycles = {name: windows[f"{name}_end"][0] - windows[f"{name}_start"][0] for name in ("idle", "storm")}
