@@ -91,12 +91,12 @@ top-route-5,rtx_top,detailed_route,38.8,0.0,-4.4,,0,123089,,,1d0150e,
 top-eco-5,rtx_top,eco,38.8,0.0,6.8,,0,123653,,,1d0150e,631 cells changed for hold
 top-finish-5,rtx_top,finish,38.8,0.0,6.8,,0,123653,,,1d0150e,fill; SPEF; GDS; LEF and Liberty views; all 4235 ports but the two clocks end on exactly one buffer; rebuilt from an empty build folder with equal figures
 flat-timing-4,engine,flat_timing,21.4,0.0,-7.24,,,,,,1d0150e,SS func setup +21.39 ps; hold +15.15 SS -3.86 TT -7.24 FF at acknowledgment inputs (ack_seq[100] to u_ack_dist.skid_entry[6][0][4]) against the port reference at the mean clock arrival over both levels' registers; ends inside slices +17.05 SS +11.34 TT +6.31 FF
-slice-signoff-3,rtx_slice,signoff,33.9,,6.2,,0,47175,,,cc7cd90,SIGNOFF PASS in every mode and corner on the layout rebuilt from an empty build folder; figures equal to slice-signoff-1; mutants 27 of 30 and 16 of 20; 3,783 s beside other runs
-top-electrical-1,rtx_top,signoff-electrical,,,,,,123653,,,1d0150e,signoff run --only ir,electrical: electrical 19 of 19 passed; every port meets a buffer
+slice-signoff-3,rtx_slice,signoff,33.9,,6.2,,0,47175,,,cc7cd90,"SIGNOFF PASS in every mode and corner on the layout rebuilt from an empty build folder; figures equal to slice-signoff-1; mutants 27 of 30 and 16 of 20; 3,783 s beside other runs"
+top-electrical-1,rtx_top,signoff-electrical,,,,,,123653,,,1d0150e,"signoff run --only ir,electrical: electrical 19 of 19 passed; every port meets a buffer"
 figures-4,engine,metrics,,,,,,,,,cc7cd90,idle 11.723 mW against storm 108.690 mW (10.8%; idle window 122 cycles); SLVT 14.5% slice 22.6% top 16.8% overall by cells; slice utilization 48.7% free core 56.6% plan; channels 8.1 um; outline 1.41 FAIL; scan 4/4 and 33/33 chains; xcheck pass; summed drop 1.82% (VDD u_slice5: 6.96 mV top and 3.21 mV slice x1.25); maps and routed top picture in doc/images
-top-ir-1,rtx_top,signoff-ir,,,,,,123653,,,cc7cd90,signoff run --only ir,electrical: VDD 2.0696% (14.5 mV at u_slice5 140.8 514.1) against 1.9%; VSS passes at 1.90%; 9603 s beside the whole run
+top-ir-1,rtx_top,signoff-ir,,,,,,123653,,,cc7cd90,"signoff run --only ir,electrical: VDD 2.0696% (14.5 mV at u_slice5 140.8 514.1) against 1.9%; VSS passes at 1.90%; 9603 s beside the whole run"
 top-signoff-3,rtx_top,signoff,,,,,,,,,cc7cd90,whole run not ended at landing (about 13000 s): 20 passed incl. electrical drc lvs slack corners crossings mutants; size open (pending); 3 N/A; ir routing clocks sdc constrained exceptions levels not reported; ir in top-ir-1
-top-routing-1,rtx_top,signoff-routing,,,,,,,,,cc7cd90,signoff run --only routing,levels: routing 6 of 6 and levels 1 of 1 passed; wire length 2.09 m
+top-routing-1,rtx_top,signoff-routing,,,,,,,,,cc7cd90,"signoff run --only routing,levels: routing 6 of 6 and levels 1 of 1 passed; wire length 2.09 m"
 figures-5,engine,metrics,,,,,,,,,1511380,make figures at 4 threads on the figure scripts that share figure_common.py and level_views.tcl: every part ran and the target failed only on top-floorplan (outline 1.41); idle 11.723 mW storm 108.690 mW (10.8%); SLVT 14.5% 22.6% 16.8%; utilization 48.7% and 56.6%; summed drop 1.82%; the four drop maps byte-equal to figures-4; about 5600 s beside the top's whole sign-off run
 top-signoff-4,rtx_top,signoff,37.1,,8.3,,0,57664,,,fd88f0e,whole run in every mode and corner (design bench constraints and layout of cc7cd90) at -j 7: SIGNOFF FAIL after 21192 s; 26 passed; size and ir open (pending; VDD 2.0696%); sdc failed 28 of 30 on the 24 core-chain scan inputs into the slices in func and mbist (not pending at run time; now a pending row); clocks constrained exceptions routing levels goals pass; 5 N/A
 top-rebuild-1,rtx_top,synthesis-to-abstract,,,,,,57670,,,96a4a91,the top rebuilt from the constraints with the scan inputs' 430 ps budget in func and mbist (a fresh build folder holding the slice's views; make gds-top abstract-top at 8 threads; 320 s): synthesis netlist and every stage database from floorplan to finish plus the routed netlist DEF SPEF GDS LEF and the three Liberty views byte-equal to those of the layout built before the change
@@ -148,7 +148,11 @@ top-groute-7,rtx_top,global_route,10.3,0.0,4.4,28,,105734,,,197fd27,grid with fu
 top-finish-6,rtx_top,finish,24.7,0.0,4.2,,0,105741,,,197fd27,make gds-top abstract-top at 10 threads in 645 s; 2616 hold buffers (scripts/cell_classes.py); fill; SPEF; GDS; LEF and Liberty views; bump sources equal to signoff/rtx_top.power.toml
 flat-timing-5,engine,flat_timing,24.26,0.0,4.23,,,,,,197fd27,make flat-timing: all nine corners and modes pass; hold +22.25 SS +11.99 TT +4.23 FF; inside the slices +29.34 +17.39 +8.90; from the acknowledgment inputs +6.04 at FF
 function-slice-2,rtx_slice,function,,,,,,,,,e2e91ec,signoff run --only lock design bench coverage mutants at -j 3 on the merged design and testbench: 5 passed; mutants 27 of 30 and 16 of 20 (2 and 2 others proved equivalent); survivors 10 15 27 96 97 103 110
-handoff-1,engine,handoff,,,,,,,,,8b5562b,make handoff in 249 s: 41 files and the manifest; both LEFs match their layouts (slice 840 pins, top 4237); every Liberty view times the scan inputs; the top's shift timing checks setup and hold at all 24 slice scan inputs at each corner, worst setup +4902.8 ps (SS) and worst hold +48.0 SS +25.7 TT +13.1 FF ps
+handoff-1,engine,handoff,,,,,,,,,8b5562b,"make handoff in 249 s: 41 files and the manifest; both LEFs match their layouts (slice 840 pins, top 4237); every Liberty view times the scan inputs; the top's shift timing checks setup and hold at all 24 slice scan inputs at each corner, worst setup +4902.8 ps (SS) and worst hold +48.0 SS +25.7 TT +13.1 FF ps"
 function-top-2,rtx_top,function,,,,,,,,,5caf7b7,signoff run --only lock design bench coverage mutants at -j 3 on the merged design and testbench: 5 passed; mutants 30 of 30 and 19 of 20 (4 and 2 others proved equivalent); survivor 107; the same figures in the integration checks of a clean clone
 top-quick-1,rtx_top,signoff-size-routing-goals-electrical,,,,,,,,,197fd27,signoff run --only size routing goals electrical at -j 2 beside other runs: size 2 of 2 passed; routing goals and electrical had not ended at landing (started 06:50 UTC)
 top-ir-2,rtx_top,signoff-ir,,,,,,,,,197fd27,signoff run --only ir at -j 3 with the bump sources of the new die: not ended at landing (power and activity took 48 min; the drop solve was still running after 60 min); an earlier run on the first outline's bump sources stopped at once on a source that lies on no wire
+top-whole-1,rtx_top,signoff,,,,,,,,,95b7f60,whole signoff run at -j 8 with --record: killed by the kernel's out-of-memory handler after 1005 s (the command's process held 13.4 GB beside a gate-level simulator build and a second sign-off run); lock size design structure equiv bench coverage rtl had passed; no verdict
+slice-ir-1,rtx_slice,signoff-ir,,,,,,,,,95b7f60,"signoff run --only ir at -j 3: ir 2 of 2 passed in 2514 s, VDD 0.33386% and VSS 0.33271% (2.34 and 2.33 mV at u_ack_merge.u_ack_table_a.u_macro); its voltage files drew the slice's drop maps in doc/images"
+slice-whole-5,rtx_slice,signoff,54.2,0,8.7,,0,,22591,,95b7f60,"whole signoff run at -j 5 without --record in 6419 s: SIGNOFF PASS, 29 passed (record 17 of 17 against the renewed figures), 5 not applicable; layout inputs of 303c244; excerpt in runs/signoff/rtx_slice.txt"
+figures-1,engine,figures,,,,,,,,,95b7f60,"make figures THREADS=3 in 11603 s, every part passed: idle 13.626 mW and storm 103.280 mW of standard cells, ratio 13.2% against 15% (idle window 2000 cycles from the bench's own window); SLVT 5.1% slice, 16.8% top, 8.2% engine; slice plan utilization 55.9% (free-core 47.2%); top floorplan check passes with channels of 8.1 um; own summed drop at 1.25 times storm power at most 1.37% (VSS, u_slice2 and u_slice3)"
