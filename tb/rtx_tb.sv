@@ -1803,6 +1803,105 @@ module rtx_tb;
     timer_after_reuse();
   endtask
 
+  // Replay rate of one group, alone or beside new flits of other groups
+  // Child 0 holds back its acknowledgments, so the whole burst of the group is replayed from its
+  // first number, and the rate is read at child 0 from the first to the last replayed flit.
+  task automatic run_replay_rate();
+    string layout;
+    int neighbours;
+    int gid;
+    int burst;
+    int start;
+    int replay_first;
+    int replay_last;
+    int new_before;
+    int new_during;
+    int new_marked;
+    int marked_cycle;
+    logic [15:0] first_seq;
+    if (!$value$plusargs("case=%s", layout)) begin
+      layout = "alone";
+    end
+    case (layout)
+      "alone": neighbours = 0;
+      "beside1": neighbours = 1;
+      "beside4": neighbours = 4;
+      default: begin
+        fail($sformatf("replay rate: unknown case %s", layout));
+        return;
+      end
+    endcase
+    burst = 96;
+    first_seq = 16'd1000;
+    gid = 10;
+    set_timer(0, 300, 0);
+
+    // Open the replayed group on child 0 and its neighbours on children 1 to 4
+    group_open(0, gid, 7, 8'h01, first_seq);
+    for (int index = 0; index < neighbours; index++) begin
+      group_open(0, 20 + index, 6, 8'(2 << index), 16'(5000 + 1000 * index));
+    end
+    port_ack_on[0] = 0;
+    watch_start(gid, first_seq);
+
+    // Send the burst, then start the neighbours
+    source_add(0, gid, burst);
+    wait_group(gid, 1000, "replay rate: first pass");
+    for (int index = 0; index < neighbours; index++) begin
+      source_add(0, 20 + index, UNLIMITED);
+    end
+    cycles(50);
+    new_marked = new_flits_delivered();
+    marked_cycle = cycle;
+
+    // Wait for the replay at child 0
+    start = cycle;
+    while (watch_count[0][0] < 2 && cycle - start < 2000) begin
+      cycles(1);
+    end
+    if (watch_count[0][0] < 2) begin
+      fail("replay rate: the group was not replayed");
+      return;
+    end
+    replay_first = cycle;
+    new_before = new_flits_delivered() - new_marked;
+    new_marked = new_flits_delivered();
+    $display("tb: replay rate %s: neighbours sent %0d new flits in the %0d cycles before the replay", layout,
+             new_before, replay_first - marked_cycle);
+    while (watch_count[0][burst - 1] < 2 && cycle - replay_first < 2000) begin
+      cycles(1);
+    end
+    if (watch_count[0][burst - 1] < 2) begin
+      fail("replay rate: the replay did not reach its last flit");
+      return;
+    end
+    replay_last = cycle;
+    new_during = new_flits_delivered() - new_marked;
+    $display("tb: replay rate %s: %0d flits replayed in %0d cycles at child 0 (cycles %0d to %0d), %0d per 1000 cycles",
+             layout, burst, replay_last - replay_first + 1, replay_first, replay_last,
+             (burst * 1000) / (replay_last - replay_first + 1));
+    $display("tb: replay rate %s: neighbours sent %0d new flits in the same cycles", layout, new_during);
+
+    // Let the acknowledgments through and drain
+    port_ack_on[0] = 1;
+    watch_stop();
+    for (int index = 0; index < neighbours; index++) begin
+      g_budget[20 + index] = 0;
+    end
+    drain(6000, "replay rate");
+    check_counters();
+  endtask
+
+  // Flits delivered at children 1 to 4
+  function automatic int new_flits_delivered();
+    int total;
+    total = 0;
+    for (int port = 1; port < 5; port++) begin
+      total += delivered_total[port];
+    end
+    return total;
+  endfunction
+
   // Timer of a group whose base returns to an earlier number
   // The scanner arms the group at its first number, the group drains, and after its deadline has
   // passed a sequence write sets the base back to that number. The next flit must get a fresh
@@ -3888,6 +3987,7 @@ module rtx_tb;
       "stream": run_stream();
       "acks": run_acks();
       "replay": run_replay();
+      "replay_rate": run_replay_rate();
       "wrap": run_wrap();
       "bist": run_bist();
       "badacks": run_badacks();
