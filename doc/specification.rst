@@ -355,9 +355,9 @@ request exist at a time. A read of the very entry that the pending write targets
 waits for the write. A granted read needs room in the replay-flit register, or a replay flit that
 leaves in the same cycle.
 
-A conflict costs the new-send path at most every other cycle on one bank, and consecutive numbers
-alternate banks, so both streams keep at least half rate on a conflicting bank and full rate
-otherwise.
+A conflict costs either requester at most every other access of the bank that both want, and
+consecutive numbers alternate banks. This is a share of the banks only. The rate of a stream is set
+by the egress credits, as the next section describes.
 
 Egress and crossbar
 -------------------
@@ -367,6 +367,14 @@ hand. The credit counter starts at 4 (``XBAR_SLICE_BUFFER``), decrements with ev
 increments with every ``egr_credit`` pulse. When a new flit and a replayed flit both wait, they
 alternate. ``egr_valid`` is high for exactly one cycle per flit, and the crossbar takes it without a
 ready.
+
+A replayed flit takes its credit when its read is granted, three cycles before it reaches the
+egress register, so its credit loop is six cycles against four for a new flit. With four credits a
+replay alone therefore streams at about two thirds of a flit a cycle (96 flits in 142 cycles), and
+beside a new-flit stream of the same slice each gets about 0.4 (run ``replay-rate-1``). A stream of
+new flits alone keeps one flit a cycle. The storm and throughput figures are not affected, since the
+child ports, which the six slices share, are the limit there. A six-entry slice buffer would give a
+replay alone one flit a cycle; the design keeps four.
 
 The crossbar (``rtx_crossbar``) keeps one four-entry buffer per slice. Each port arbitrates round-robin
 among the slices whose head flit still has that port's bit in its remaining mask, and clears the bit

@@ -1,8 +1,8 @@
 Replay rate below the half rate
 ===============================
 
-Runs ``replay-rate-1`` to ``replay-rate-3`` on commit ``5afd9cf`` and ``function-top-3`` on
-``d8fe1ef``, which has the same testbench, at two threads. This work did not change the RTL. The
+Runs ``replay-rate-1`` to ``replay-rate-3`` on commit ``dd6d99a`` and ``function-top-3`` on
+``c9e6f70``, which has the same testbench, at two threads. This work did not change the RTL. The
 record "Test gaps after RTL freeze" listed a replay that streamed at 0.68 flits a cycle alone and at
 0.42 to 0.45 beside new flits, below the half rate or better that the specification gives in its
 bank arbitration section. Those figures came from probe benches that were not kept. They are

@@ -156,7 +156,7 @@ top-whole-1,rtx_top,signoff,,,,,,,,,95b7f60,whole signoff run at -j 8 with --rec
 slice-ir-1,rtx_slice,signoff-ir,,,,,,,,,95b7f60,"signoff run --only ir at -j 3: ir 2 of 2 passed in 2514 s, VDD 0.33386% and VSS 0.33271% (2.34 and 2.33 mV at u_ack_merge.u_ack_table_a.u_macro); its voltage files drew the slice's drop maps in doc/images"
 slice-whole-5,rtx_slice,signoff,54.2,0,8.7,,0,,22591,,95b7f60,"whole signoff run at -j 5 without --record in 6419 s: SIGNOFF PASS, 29 passed (record 17 of 17 against the renewed figures), 5 not applicable; layout inputs of 303c244; excerpt in runs/signoff/rtx_slice.txt"
 figures-1,engine,figures,,,,,,,,,95b7f60,"make figures THREADS=3 in 11603 s, every part passed: idle 13.626 mW and storm 103.280 mW of standard cells, ratio 13.2% against 15% (idle window 2000 cycles from the bench's own window); SLVT 5.1% slice, 16.8% top, 8.2% engine; slice plan utilization 55.9% (free-core 47.2%); top floorplan check passes with channels of 8.1 um; own summed drop at 1.25 times storm power at most 1.37% (VSS, u_slice2 and u_slice3)"
-replay-rate-1,rtx_top,simulation,,,,,,,,,5afd9cf,directed run +test=replay_rate with the replay trace of slice 0 in the simulator at 2 threads: 96 replayed flits in 142 cycles alone (676 per 1000); 238 beside one streaming group (403) with 95 new flits; 213 beside four (450) with 67 new flits; 46 of 149 cycles without an egress credit alone; bank conflicts 12 and 12
-replay-rate-2,rtx_top,simulation,,,,,,,,,scratch copy of 5afd9cf with XBAR_SLICE_BUFFER 6,the same directed run: 96 replayed flits in 96 cycles alone (1000 per 1000); 192 beside one group (500) with 96 new flits; 220 beside four (436) with 124 new flits; the twelve listed bench runs pass with each figure 1000
-replay-rate-3,rtx_top,simulation,,,,,,,,,5afd9cf,replay trace of slice 0 on the bench's replay and storm and stream runs at seed 1 (no replay in the stream run): replay run 19 replays with 1117 reads in 2467 cycles and 1200 cycles without a credit; storm 80 replays with 785 reads in 3894 cycles and 2293 without a credit while the crossbar buffer held 3.0 credits on average
-function-top-3,rtx_top,function,,,,,,,,,d8fe1ef,signoff run --only design bench at -j 2 with the directed replay-rate run added outside the run list: design 14 of 14 and bench 16 of 16 passed; the same build gave 142 and 238 and 213 cycles for the directed run's three cases
+replay-rate-1,rtx_top,simulation,,,,,,,,,dd6d99a,directed run +test=replay_rate with the replay trace of slice 0 in the simulator at 2 threads: 96 replayed flits in 142 cycles alone (676 per 1000); 238 beside one streaming group (403) with 95 new flits; 213 beside four (450) with 67 new flits; 46 of 149 cycles without an egress credit alone; bank conflicts 12 and 12
+replay-rate-2,rtx_top,simulation,,,,,,,,,scratch copy of dd6d99a with XBAR_SLICE_BUFFER 6,the same directed run: 96 replayed flits in 96 cycles alone (1000 per 1000); 192 beside one group (500) with 96 new flits; 220 beside four (436) with 124 new flits; the twelve listed bench runs pass with each figure 1000
+replay-rate-3,rtx_top,simulation,,,,,,,,,dd6d99a,replay trace of slice 0 on the bench's replay and storm and stream runs at seed 1 (no replay in the stream run): replay run 19 replays with 1117 reads in 2467 cycles and 1200 cycles without a credit; storm 80 replays with 785 reads in 3894 cycles and 2293 without a credit while the crossbar buffer held 3.0 credits on average
+function-top-3,rtx_top,function,,,,,,,,,c9e6f70,signoff run --only design bench at -j 2 with the directed replay-rate run added outside the run list: design 14 of 14 and bench 16 of 16 passed; the same build gave 142 and 238 and 213 cycles for the directed run's three cases
