@@ -189,6 +189,37 @@ memory at its Liberty power at the storm activity instead, and adds 0.5 mW to ea
 Liberty power alone comes to about 1.95 mW there, so that no bank macro counts below its figure.
 With no group active, the standard-cell power is at most 15% of full load.
 
+.. list-table:: Power and drop of each level at replay storm and at idle
+   :header-rows: 1
+
+   * - Level
+     - Standard cells at storm
+     - Standard cells at idle
+     - Memories at storm (sign-off count)
+     - Static drop, VDD and VSS
+   * - Slice, each
+     - 6.95 to 7.31 mW
+     - 1.63 to 1.76 mW
+     - 30.4 mW
+     - 0.334% and 0.333% (sign-off)
+   * - Top's own cells
+     - 60.25 mW
+     - 3.74 mW
+     - none
+     - 0.45% and 0.52% (own solve, every cell and slice loaded)
+   * - Engine
+     - 103.28 mW
+     - 13.63 mW
+     - 182.4 mW
+     - at most 1.37% summed at 1.25 times storm power (own solve)
+
+The standard-cell figures come from the testbench's activity on the routed netlists at TT (run
+``figures-1``): storm over 1,500 cycles of the storm workload, idle over a 2,000-cycle window in
+which every slice sleeps at both ends, the timeout scanner sweeps its group table and every slice
+wakes once for a register read. The ratio is 13.2%. Glitch power is not counted, because the
+activity comes from a simulation without cell delays. The slice's drop is its sign-off figure
+(``slice-whole-5``). The sign-off check holds the top's share to 1.9%.
+
 Scan and test
 -------------
 

@@ -19,37 +19,37 @@ signed off.
 ## Targets and results
 
 The layout is the re-planned outline, twice as tall as wide (record
-`runs/2026-12-24-outline-replan.rst`). The slice's figures come from its whole sign-off run on the
-layout of `303c244`, which the later commits rebuild byte-equal. The top's figures come from its
-layout built from `197fd27`; no later commit changes a layout input.
+`runs/2026-12-24-outline-replan.rst`). The slice's figures come from its whole sign-off run
+`slice-whole-5` on the files of `95b7f60`, whose slice layout is that of `303c244`. The top's
+figures come from its layout built from `197fd27`; no later commit changes a layout input.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL on the record check alone (28 passed, 5 not applicable): the recorded figures were the first outline's. They were renewed by the command's own record runs, and the whole run was not repeated | `slice-signoff-4`, `303c244`; `slice-record-1`, `slice-record-2` |
-| Slice die area | at most 23,500 um² | 22,591 um² (217.89 x 103.68 um) | `slice-signoff-4` |
-| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +54.2 ps | `slice-signoff-4` |
-| Slice hold slack, worst corner | 0 ps or more, 4 to 6 ps kept for flat timing | +8.7 ps | `slice-signoff-4` |
-| Slice static drop at storm power | at most 0.5% | 0.334% VDD, 0.333% VSS | `slice-signoff-4` |
-| Slice power at storm | recorded | 35.2 mW, of which the memories 30.4 mW; every memory at or above its figure (record `runs/2026-12-24-slice-signoff.rst`) | `slice-signoff-4` |
-| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-signoff-4` |
-| Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros) | `slice-place-3`, `60e53e4` |
+| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (excerpt in `runs/signoff/rtx_slice.txt`) | `slice-whole-5`, `95b7f60` |
+| Slice die area | at most 23,500 um² | 22,591 um² (217.89 x 103.68 um) | `slice-whole-5` |
+| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +54.2 ps | `slice-whole-5` |
+| Slice hold slack, worst corner | 0 ps or more, 4 to 6 ps kept for flat timing | +8.7 ps | `slice-whole-5` |
+| Slice static drop at storm power | at most 0.5% | 0.334% VDD, 0.333% VSS (maps `doc/images/ir_rtx_slice_*.png` from `slice-ir-1`) | `slice-whole-5`, `slice-ir-1` |
+| Slice power at storm | recorded | 35.2 mW, of which the memories 30.4 mW; every memory at or above its figure (record `runs/2026-12-24-slice-signoff.rst`) | `slice-whole-5` |
+| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-5` |
+| Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 55.9% placed | `slice-place-3`, `60e53e4`; `figures-1` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +24.7 ps, +4.2 ps, 0 router violations | `top-finish-6`, `197fd27` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not run whole on this layout (a whole run takes about 6.7 hours); the size check passed, and the runs of the routing, goals, electrical and drop checks had not ended at landing | `top-quick-1`, `top-ir-2`, `197fd27` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve of the grid with the slices loaded reads at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-ir-2`, `197fd27`; `top-grid-21` |
-| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-quick-1`, `197fd27` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not run whole on this layout: the one whole run was stopped by the out-of-memory handler after 17 minutes. Checks run alone: size 2 of 2, electrical 19 of 19 and slack 63 of 63 (every mode and corner) pass; the drop and routing checks of that run had not ended at landing | `top-checks-1`, `top-whole-1`, `95b7f60` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve reads 0.45% VDD and 0.52% VSS with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-checks-1`; `figures-1`; `top-grid-21` |
+| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-checks-1`, `95b7f60` |
 | Top die area | at most 240,000 um² | 234,163 um² (342.252 x 684.180 um; the goal's check had not ended at landing) | `top-finish-6`, `197fd27` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.25 x 684.18 um, 2.0 (`make check-floorplan-top`) | `top-place-15`, `22c1693` |
 | Channels between slices | at most 12 um | 8.1 um | `top-place-15` |
 | Top hold buffers | only what a report calls for | 2,616 at finish, against 16,083 on the first outline (`scripts/cell_classes.py`) | `top-finish-6`; record `runs/2026-12-24-top-clock-hold.rst` |
 | Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | setup +24.26 ps (SS); hold +22.25 SS, +11.99 TT, +4.23 FF; inside the slices +8.90 ps at FF; from the acknowledgment inputs +6.04 ps at FF | `flat-timing-5`, `197fd27` |
-| Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-signoff-4` |
+| Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-5` |
 | Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20, and 2 of each proved equivalent by the command | `function-slice-2`, `e2e91ec` |
 | Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `function-top-2`, `5caf7b7` |
 | Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `function-slice-2`, `function-top-2` |
 | Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst hold +48.0 SS, +25.7 TT, +13.1 FF ps | `handoff-1`, `8b5562b` |
-| SLVT share of cells | at most 32% | not measured on this layout; 16.8% overall on the first outline | `figures-4`, `cc7cd90` |
-| Idle-to-full standard-cell power | at most 15% | not measured on this layout; 10.8% on the first outline with an idle window of 122 cycles | `figures-4`, `cc7cd90` |
-| Summed static drop of top and slice at 1.25 times storm power | at most 3% | not measured on this layout; the own solve of the top's grid alone read at most 1.374% with the bump array moved by half a pitch | `top-grid-16` |
+| SLVT share of cells | at most 32% | 5.1% slice, 16.8% top, 8.2% overall | `figures-1`, `95b7f60` |
+| Idle-to-full standard-cell power | at most 15% | 13.2% (idle 13.63 mW over 2,000 cycles, storm 103.28 mW over 1,500 cycles; glitch power left out) | `figures-1`, `95b7f60` |
+| Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS); the sign-off's top figure is not yet read on this layout | `figures-1`, `95b7f60` |
 
 ## Closed and open
 
@@ -62,6 +62,11 @@ Closed:
 - The RTL of every unit at full size and the self-checking testbench. RTL freeze was declared at
   `b6ede78`. Since then the register bus took a register stage halfway up the taller slice column,
   named by its placement report line (record `runs/2026-12-24-outline-replan.rst`).
+- The slice signed off on the re-planned layout: SIGNOFF PASS in every mode and corner
+  (`slice-whole-5`).
+- The own figures on the re-planned layout (`figures-1`): idle-to-full standard-cell power 13.2%
+  over a 2,000-cycle idle window that holds a sweep of the timeout scanner and a wake of every slice,
+  SLVT 8.2% overall, and the summed drop at most 1.37% at 1.25 times storm power.
 - The outline twice as tall as wide: the slice on 380 rows with its register files in a column at
   the east end, the top's slices at a 111.8 um pitch, and the floorplan check of both levels in CI.
 - The slice from synthesis to GDS with its LEF and a Liberty view for each corner, which now carry
@@ -78,36 +83,38 @@ Closed:
 
 Open:
 
-- The top is not signed off. A whole run takes about 6.7 hours on this machine and was not run on
-  the re-planned layout. Of its checks only the function checks (`function-top-2`) and size
-  (`top-quick-1`) have passed on it. The runs of routing, goals, electrical (`top-quick-1`) and the
-  drop check (`top-ir-2`) had not ended at landing. The first outline's whole run had left `ir`
-  open at VDD 2.07%, which stays a row of `signoff/pending` until the check reads this layout.
-- The slice's whole run on the re-planned layout (`slice-signoff-4`) failed only its record check,
-  whose figures were the first outline's. The command's own record runs renewed them
-  (`slice-record-1`, `slice-record-2`); the whole run was not repeated, so the slice is not yet
-  SIGNOFF PASS on this layout. Its function checks passed again on the final testbench
-  (`function-slice-2`).
-- SLVT share, idle-to-full power and the summed drop of both levels (`make figures`) were not run on
-  this layout. The idle window of `scripts/idle_power.py` is still the first outline's 122 cycles.
-  The testbench now has a 2,000-cycle idle workload with every slice asleep at both ends, one sweep
-  of the scanner and a wake of every slice (record `runs/2026-12-24-test-gaps.rst`), but the script
-  was not changed to use it. Glitch power is left out, since the activity comes from simulation
-  without cell delays.
+- The top is not signed off. A whole run takes about 6.7 hours on this machine; the one started on
+  this layout (`top-whole-1`) was stopped by the kernel's out-of-memory handler after 17 minutes,
+  since its own process held 13.4 GB beside a gate-level simulator build and a second sign-off run.
+  A whole top run needs the machine to itself. Of its checks, the function checks
+  (`function-top-2`), size, electrical and slack in every mode and corner (`top-checks-1`) have
+  passed on this layout; its drop and routing checks had not ended at landing. The first outline's whole run had left `ir` open at VDD
+  2.07%, which stays a row of `signoff/pending` until a whole run reads this layout.
 - Surviving mutants: in the slice 15, 96, 97 and 110, and 107 at the top, each with its reason in
   `runs/2026-12-24-test-gaps.rst`. Mutants 10 and 103 are proved equivalent, and 27 only for a
   stand-in of the mutation. The formal rules of the replay reader were not run again with the
   register bus stage.
-- Replay streams below the half rate that the specification's bank arbitration states: 0.68 flits a
-  cycle alone and 0.42 to 0.45 beside new flits (record `runs/2026-12-24-test-gaps.rst`). Not
-  traced.
+- A replay streams below one flit a cycle: about two thirds alone and 0.40 to 0.45 beside new
+  flits of its slice. The cause is the egress credit loop of a replayed flit, six cycles against
+  four credits, not the bank arbitration, which splits its conflicts evenly (record
+  `runs/2026-12-25-replay-rate.rst`). The specification now states these rates. A six-entry slice
+  buffer streams a replay at one flit a cycle in a copy of the RTL, at an estimated 7,000 cells at the
+  top; the design was not changed, since the throughput goals read 1,000 and the layout is closed
+  around four entries.
 - The kit's deck marks every 0.04 um gap between the 0.48 um M8 and M9 straps (rules M8.S.6, M8.S.8,
   M9.S.6, M9.S.8), which the technology LEF allows. The sign-off DRC passed these straps on the first
-  outline; it was not run on this layout.
+  outline; it was not run on the top's new layout.
 - On the crossbar gate's tree the extracted routes read 14 to 16 ps later than the global routes,
   where other registers move 3 ps at most; the cause was not found, and the ECO mends the 19 ends
   it leaves under margin. The scan stage's `scan_en` and `test_mode` buffer trees (826 buffers) are
   replaced by placement's repairs. The slices' clock delay buffers are sized at SS only.
+- The top's drop maps come from the own solver, not from the sign-off's analysis, whose top run had
+  not ended (the slice's maps come from the sign-off's analysis, `slice-ir-1`). The own solve counts
+  each memory at the requirements' figures and spreads each slice's load over its pins, so its slice
+  share (4.04 mV) reads above the sign-off's (2.34 mV).
+- Release 1.0 is not declared: `make signoff` from a clean checkout and the `--release` runs wait
+  for the top's whole run.
+
 ## Building
 
 You need the sign-off command `signoff`, the four tools named in [tools/](tools/README.rst)
