@@ -160,4 +160,4 @@ replay-rate-1,rtx_top,simulation,,,,,,,,,dd6d99a,directed run +test=replay_rate 
 replay-rate-2,rtx_top,simulation,,,,,,,,,scratch copy of dd6d99a with XBAR_SLICE_BUFFER 6,the same directed run: 96 replayed flits in 96 cycles alone (1000 per 1000); 192 beside one group (500) with 96 new flits; 220 beside four (436) with 124 new flits; the twelve listed bench runs pass with each figure 1000
 replay-rate-3,rtx_top,simulation,,,,,,,,,dd6d99a,replay trace of slice 0 on the bench's replay and storm and stream runs at seed 1 (no replay in the stream run): replay run 19 replays with 1117 reads in 2467 cycles and 1200 cycles without a credit; storm 80 replays with 785 reads in 3894 cycles and 2293 without a credit while the crossbar buffer held 3.0 credits on average
 function-top-3,rtx_top,function,,,,,,,,,c9e6f70,signoff run --only design bench at -j 2 with the directed replay-rate run added outside the run list: design 14 of 14 and bench 16 of 16 passed; the same build gave 142 and 238 and 213 cycles for the directed run's three cases
-top-checks-1,rtx_top,signoff-ir-size-routing-goals-electrical-slack,,,,,,,,,95b7f60,"signoff run --only ir,size,routing,goals,electrical,slack at -j 5 beside the slice's whole run: size 2 of 2 (173 s), electrical 19 of 19 and slack 63 of 63 in every mode and corner (9986 s) passed; ir (both rails solved by 14:14 UTC, the slice-loaded figure not yet reported), routing and goals had not ended at landing"
+top-checks-1,rtx_top,signoff-ir-size-routing-goals-electrical-slack,,,,,,,,,95b7f60,"signoff run --only ir,size,routing,goals,electrical,slack at -j 5 beside the slice's whole run: size 2 of 2 (173 s), electrical 19 of 19 and slack 63 of 63 in every mode and corner (9986 s) passed; routing 6 of 6 passed (15498 s); ir (both rails solved by 14:14 UTC, the slice-loaded figure not yet reported) and goals had not ended at landing"

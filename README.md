@@ -34,7 +34,7 @@ figures come from its layout built from `197fd27`; no later commit changes a lay
 | Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-5` |
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 55.9% placed | `slice-place-3`, `60e53e4`; `figures-1` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +24.7 ps, +4.2 ps, 0 router violations | `top-finish-6`, `197fd27` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not run whole on this layout: the one whole run was stopped by the out-of-memory handler after 17 minutes. Checks run alone: size 2 of 2, electrical 19 of 19 and slack 63 of 63 (every mode and corner) pass; the drop and routing checks of that run had not ended at landing | `top-checks-1`, `top-whole-1`, `95b7f60` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not run whole on this layout: the one whole run was stopped by the out-of-memory handler after 17 minutes. Checks run alone: size 2 of 2, electrical 19 of 19 and slack 63 of 63 (every mode and corner) and routing 6 of 6 pass; the drop check and the goals of that run had not ended at landing | `top-checks-1`, `top-whole-1`, `95b7f60` |
 | Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve reads 0.45% VDD and 0.52% VSS with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-checks-1`; `figures-1`; `top-grid-21` |
 | Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-checks-1`, `95b7f60` |
 | Top die area | at most 240,000 um² | 234,163 um² (342.252 x 684.180 um; the goal's check had not ended at landing) | `top-finish-6`, `197fd27` |
@@ -87,8 +87,8 @@ Open:
   this layout (`top-whole-1`) was stopped by the kernel's out-of-memory handler after 17 minutes,
   since its own process held 13.4 GB beside a gate-level simulator build and a second sign-off run.
   A whole top run needs the machine to itself. Of its checks, the function checks
-  (`function-top-2`), size, electrical and slack in every mode and corner (`top-checks-1`) have
-  passed on this layout; its drop and routing checks had not ended at landing. The first outline's whole run had left `ir` open at VDD
+  (`function-top-2`), size, routing, electrical and slack in every mode and corner (`top-checks-1`)
+  have passed on this layout; its drop check and goals had not ended at landing. The first outline's whole run had left `ir` open at VDD
   2.07%, which stays a row of `signoff/pending` until a whole run reads this layout.
 - Surviving mutants: in the slice 15, 96, 97 and 110, and 107 at the top, each with its reason in
   `runs/2026-12-24-test-gaps.rst`. Mutants 10 and 103 are proved equivalent, and 27 only for a
