@@ -85,6 +85,7 @@ for variant in abort_removed abort_unmarked abort_cleared; do
   make_module rtl/rtx_replay.sv "tests/cases/replay_${variant}.patch" "${out}/replay/${variant}/rtx_replay.sv"
 done
 make_module rtl/rtx_egress.sv tests/cases/egress_replay_unflagged.patch "${out}/replay/egress_unflagged/rtx_egress.sv"
+make_module rtl/rtx_window.sv tests/cases/mutant_window_same_entry.patch "${out}/window_rules/same_entry/rtx_window.sv"
 
 # Register bus of the bridge, then the mutants that rest on it
 prove bridge written PASS
@@ -105,6 +106,10 @@ prove replay abort_removed FAIL
 prove replay abort_unmarked FAIL
 prove replay abort_cleared FAIL
 prove replay egress_unflagged FAIL
+
+# Bank arbitration rules, and mutant 110 against them
+prove window_rules written PASS
+prove window_rules same_entry FAIL
 
 if [ "${failed}" -ne 0 ]; then
   echo "formal: unexpected verdicts: ${failures[*]}"
