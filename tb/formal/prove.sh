@@ -37,13 +37,13 @@ judge() {
   fi
 }
 
-# Run one task of a proof: file, task, expected verdict
+# Run one task of a proof: file, task, expected verdict, time limit in seconds
 # Anything but a clean PASS or FAIL, such as an error or a time-out, counts as ERROR.
 prove() {
   local name="$1${2:+_$2}"
   local log="${out}/${name}.log"
   echo "formal: running ${name}"
-  timeout 3600 sby -f -d "${out}/${name}" "tb/formal/$1.sby" $2 > "${log}" 2>&1
+  timeout "${4:-3600}" sby -f -d "${out}/${name}" "tb/formal/$1.sby" $2 > "${log}" 2>&1
   local verdict
   verdict=$(sed -n 's/.*DONE (\(PASS\|FAIL\), rc=.*/\1/p' "${log}" | tail -1)
   judge "${name}" "$3" "${verdict:-ERROR}"
@@ -85,6 +85,8 @@ for variant in abort_removed abort_unmarked abort_cleared; do
   make_module rtl/rtx_replay.sv "tests/cases/replay_${variant}.patch" "${out}/replay/${variant}/rtx_replay.sv"
 done
 make_module rtl/rtx_egress.sv tests/cases/egress_replay_unflagged.patch "${out}/replay/egress_unflagged/rtx_egress.sv"
+make_module rtl/rtx_base_tree.sv tests/cases/mutant_tree_child2_limit.patch "${out}/tree/child2_limit/rtx_base_tree.sv"
+make_module rtl/rtx_base_tree.sv tests/cases/mutant_tree_held_ignored.patch "${out}/tree/held_ignored/rtx_base_tree.sv"
 make_module rtl/rtx_window.sv tests/cases/mutant_window_same_entry.patch "${out}/window_rules/same_entry/rtx_window.sv"
 
 # Register bus of the bridge, then the mutants that rest on it
@@ -110,6 +112,12 @@ prove replay egress_unflagged FAIL
 # Bank arbitration rules, and mutant 110 against them
 prove window_rules written PASS
 prove window_rules same_entry FAIL
+
+# Minimum tree rules, and mutants 15 and 97 against them
+# The written tree has stayed undecided in every attempt, so its run is cut at ten minutes.
+prove tree written PASS 600
+prove tree child2_limit FAIL
+prove tree held_ignored FAIL
 
 if [ "${failed}" -ne 0 ]; then
   echo "formal: unexpected verdicts: ${failures[*]}"
