@@ -163,7 +163,7 @@ function-top-3,rtx_top,function,,,,,,,,,c9e6f70,signoff run --only design bench 
 top-checks-1,rtx_top,signoff-ir-size-routing-goals-electrical-slack,,,,,,,,,95b7f60,"signoff run --only ir,size,routing,goals,electrical,slack at -j 5 beside the slice's whole run: size 2 of 2 (173 s), electrical 19 of 19 and slack 63 of 63 in every mode and corner (9986 s) passed; routing 6 of 6 passed (15498 s); ir (both rails solved by 14:14 UTC, the slice-loaded figure not yet reported) and goals had not ended at landing"
 mutants-slice-5,rtx_slice,function,,,,,,,,,ad3989c,signoff run --only mutants at -j 3 in 913 s: 27 of 30 and 16 of 20 (2 and 2 others proved equivalent); survivors 10 15 27 96 97 103 110; the RTL and testbench are unchanged by the later formal checks
 mutants-top-3,rtx_top,function,,,,,,,,,ad3989c,signoff run --only mutants at -j 2 in 2220 s: 30 of 30 and 19 of 20 (4 and 2 others proved equivalent); survivor 107
-formal-2,engine,formal,,,,,,,,,working tree on ad3989c (committed as 3ba5836),make formal in 22 min: 17 of 19 as expected; bridge_late_wdata passed on the old patch (FAIL at step 7 with the patch of 9fcdbf1); tree_written undecided at 600 s; window rules proved; mutants 110 15 97 96 and top 107 fail their unit rules
+formal-2,engine,formal,,,,,,,,,working tree on ad3989c (committed as 5077be7),make formal in 22 min: 17 of 19 as expected; bridge_late_wdata passed on the old patch (FAIL at step 7 with the patch of 9fcdbf1); tree_written undecided at 600 s; window rules proved; mutants 110 15 97 96 and top 107 fail their unit rules
 bench-top-1,rtx_top,function,,,,,,,,,ad3989c,signoff run --only bench at -j 2 in 352 s: 16 of 16 items; all twelve runs BENCH PASS; egress intake and merges 1000 each
 model-2,engine,model,,,,,,,,,ad3989c,both Murphi models with rumur --threads 2: gbn_protocol no error 2784712 states 175 s; slice_pipeline no error 2831864 states 337 s
 model-ref-2,engine,model,,,,,,,,,ad3989c,python3 model/rtx_model.py --self-test: 20 passed 0 failed

@@ -90,10 +90,14 @@ Open:
   (`function-top-2`), size, routing, electrical and slack in every mode and corner (`top-checks-1`)
   have passed on this layout; its drop check and goals had not ended at landing. The first outline's whole run had left `ir` open at VDD
   2.07%, which stays a row of `signoff/pending` until a whole run reads this layout.
-- Surviving mutants: in the slice 15, 96, 97 and 110, and 107 at the top, each with its reason in
-  `runs/2026-12-24-test-gaps.rst`. Mutants 10 and 103 are proved equivalent, and 27 only for a
-  stand-in of the mutation. The formal rules of the replay reader were not run again with the
-  register bus stage.
+- Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 96, 97, 103 and 110,
+  and 107 at the top (`mutants-slice-5`, `mutants-top-3`). Formal rules of their units in
+  `make formal` now fail on 110, 96 and 107 and pass on the design; 10 and 103 are proved
+  equivalent, 27 only for a stand-in. Mutants 15 and 97 stay alive: the tree's rules fail on both,
+  but their proof on the design was undecided, and it stays in `make formal` as a listed miss
+  (`formal-2`, 17 of 19 verdicts as expected; record `runs/2026-12-25-mutants-final.rst`). A
+  possible fault of the replay reader found by reading (a drain that ends with a normal clear after
+  a sequence write) is listed there and was not simulated.
 - A replay streams below one flit a cycle: about two thirds alone and 0.40 to 0.45 beside new
   flits of its slice. The cause is the egress credit loop of a replayed flit, six cycles against
   four credits, not the bank arbitration, which splits its conflicts evenly (record
