@@ -126,8 +126,20 @@ Formal run
    * - Mutants 15 and 97 against the tree rules
      - FAIL and FAIL, as expected
 
-``make formal`` was not run again after the bridge patch was changed, so its full run still shows
-``bridge_late_wdata`` as unexpected.
+``make formal`` ran again in full on the final RTL and tests of ``0e92cbe`` (``formal-3``, 1,345 s,
+one thread), with the bridge patch that reloads ``access_wdata``. It gave 18 of 19 verdicts as
+expected: ``bridge_late_wdata`` now fails as it should, and ``tree_written`` is still undecided
+(ERROR at its time limit), so the command exits 2. Every other row of the table above gave the
+same verdict.
+
+::
+
+   formal: bridge_late_wdata: FAIL as expected
+   formal: tree_written: ERROR, expected PASS
+   formal: tree_child2_limit: FAIL as expected
+   formal: tree_held_ignored: FAIL as expected
+   formal: unexpected verdicts: tree_written
+   formal: 18 as expected, 1 not
 
 Design review rows
 ------------------

@@ -167,3 +167,4 @@ formal-2,engine,formal,,,,,,,,,working tree on ad3989c (committed as 5077be7),ma
 bench-top-1,rtx_top,function,,,,,,,,,ad3989c,signoff run --only bench at -j 2 in 352 s: 16 of 16 items; all twelve runs BENCH PASS; egress intake and merges 1000 each
 model-2,engine,model,,,,,,,,,ad3989c,both Murphi models with rumur --threads 2: gbn_protocol no error 2784712 states 175 s; slice_pipeline no error 2831864 states 337 s
 model-ref-2,engine,model,,,,,,,,,ad3989c,python3 model/rtx_model.py --self-test: 20 passed 0 failed
+formal-3,engine,formal,,,,,,,,,0e92cbe,"make formal in 1345 s (one thread): 18 of 19 verdicts as expected; bridge_late_wdata FAIL as expected with the access_wdata patch; tree_written undecided (ERROR at its time limit, exit 2), a listed miss"

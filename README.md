@@ -95,7 +95,7 @@ Open:
   `make formal` now fail on 110, 96 and 107 and pass on the design; 10 and 103 are proved
   equivalent, 27 only for a stand-in. Mutants 15 and 97 stay alive: the tree's rules fail on both,
   but their proof on the design was undecided, and it stays in `make formal` as a listed miss
-  (`formal-2`, 17 of 19 verdicts as expected; record `runs/2026-12-25-mutants-final.rst`). A
+  (`formal-3`, 18 of 19 verdicts as expected, the miss being the tree proof; record `runs/2026-12-25-mutants-final.rst`). A
   possible fault of the replay reader found by reading (a drain that ends with a normal clear after
   a sequence write) is listed there and was not simulated.
 - A replay streams below one flit a cycle: about two thirds alone and 0.40 to 0.45 beside new
