@@ -1902,6 +1902,133 @@ module rtx_tb;
     return total;
   endfunction
 
+  // Sequence write while the reader drains a finished replay
+  // Child 0's egress is held, so the replay's last read waits for a credit after the stream has
+  // reached its end. During that drain the group is emptied, disabled, written with GROUP_SEQ,
+  // enabled again and given one new flit, which expires. The new flag must then be served by a
+  // replay once the egress is released. A second expiry would come no sooner than TIMEOUT minus
+  // one sweep after the first flag cleared, so a new flit that reaches child 0 later than one sweep
+  // after the release was lost to the drain's clear.
+  task automatic run_drain_clear();
+    int gid;
+    int burst;
+    int timeout;
+    int start;
+    int release_cycle;
+    int arrival;
+    int index;
+    int old_before;
+    int old_after;
+    logic [15:0] first;
+    logic [15:0] value;
+    logic [31:0] data;
+    if (!$value$plusargs("drain_timeout=%d", timeout)) begin
+      timeout = 300;
+    end
+    gid = 5;
+    burst = 12;
+    first = 16'd3000;
+    set_timer(0, timeout, 0);
+    $display("tb: drain clear: TIMEOUT %0d ticks of one cycle, group %0d of slice 0 on child 0", timeout, gid);
+
+    // Send a burst that child 0 receives and does not acknowledge
+    group_open(0, gid, 5, 8'h01, first);
+    port_ack_on[0] = 0;
+    watch_start(gid, first);
+    source_add(0, gid, burst);
+    wait_group(gid, 1000, "drain clear: first pass");
+    if (errors != 0) begin
+      return;
+    end
+
+    // Hold child 0's egress and wait for the replay
+    port_ready_mode[0] = 3;
+    $display("tb: drain clear: cycle %0d: egress of child 0 held, %0d flits delivered", cycle, burst);
+    poll_status(0, gid, 32'h1, 32'h1, timeout + 3 * 64 + 200, data);
+    if (!data[0]) begin
+      fail("drain clear: the group never showed REPLAY with the egress held");
+      return;
+    end
+    $display("tb: drain clear: cycle %0d: GROUP_STATUS %0h, replay under way", cycle, data[2:0]);
+    cycles(40);
+
+    // Let the acknowledgment through, so the base passes the reader's pointer
+    port_ack_on[0] = 1;
+    wait_group_empty(0, gid, 400, "drain clear: acknowledgment of the burst");
+    reg_read(group_cfg_addr(0, gid) + 16'h8, data, 0, "GROUP_STATUS");
+    $display("tb: drain clear: cycle %0d: burst acknowledged, GROUP_STATUS %0h", cycle, data[2:0]);
+    if (data[1:0] != 2'b11) begin
+      fail($sformatf("drain clear: GROUP_STATUS %0h after the acknowledgment, expected REPLAY and EMPTY", data[2:0]));
+      return;
+    end
+
+    // Renumber the free group and enable it again
+    // The value is the group's own next number, so the children's receivers carry on, and a flit
+    // of the old replay that leaves later is an old number below it.
+    group_close(gid, "drain clear: disable the drained group");
+    value = g_next[gid];
+    old_before = 0;
+    for (index = 0; index < burst; index++) begin
+      old_before += watch_count[0][index];
+    end
+    reg_write(group_cfg_addr(0, gid) + 16'h4, {16'h0, value}, 0, "drain clear: GROUP_SEQ while REPLAY reads 1");
+    $display("tb: drain clear: cycle %0d: GROUP_SEQ %0d written", cycle, value);
+    reg_expect(group_cfg_addr(0, gid) + 16'h8, 32'h2, 32'h7, "drain clear: flag cleared by the sequence write");
+    reg_write(group_cfg_addr(0, gid), cfg_word(1, 5, g_start[gid], 8'h01), 0, "drain clear: enable again");
+    g_enabled[gid] = 1;
+    $display("tb: drain clear: cycle %0d: group enabled again", cycle);
+
+    // Admit one new flit and wait for its expiry with the egress still held
+    source_add(0, gid, 1);
+    start = cycle;
+    while ((g_budget[gid] != 0 || res_valid[0]) && cycle - start < 200) begin
+      cycles(1);
+    end
+    if (g_budget[gid] != 0 || res_valid[0]) begin
+      fail("drain clear: the new flit was not taken");
+      return;
+    end
+    $display("tb: drain clear: cycle %0d: new flit %0d taken", cycle, value);
+    poll_status(0, gid, 32'h1, 32'h1, timeout + 3 * 64 + 200, data);
+    if (!data[0]) begin
+      fail("drain clear: the new flit never expired with the egress held");
+      return;
+    end
+    $display("tb: drain clear: cycle %0d: GROUP_STATUS %0h, new flit expired", cycle, data[2:0]);
+    if (watch_count[0][burst] != 0) begin
+      fail("drain clear: the new flit left with the egress held");
+    end
+    cycles(20);
+
+    // Release the egress and time the new flit at child 0
+    port_ready_mode[0] = 0;
+    release_cycle = cycle;
+    $display("tb: drain clear: cycle %0d: egress of child 0 released", cycle);
+    while (watch_count[0][burst] == 0 && cycle - release_cycle < timeout + 4 * 64 + 400) begin
+      cycles(1);
+    end
+    arrival = cycle;
+    old_after = -old_before;
+    for (index = 0; index < burst; index++) begin
+      old_after += watch_count[0][index];
+    end
+    $display("tb: drain clear: %0d flits numbered %0d to %0d reached child 0 after the sequence write", old_after,
+             first, value - 16'd1);
+    if (watch_count[0][burst] == 0) begin
+      fail($sformatf("drain clear: new flit %0d never reached child 0", value));
+    end else begin
+      $display("tb: drain clear: cycle %0d: new flit %0d at child 0, %0d cycles after the release", arrival, value,
+               arrival - release_cycle);
+      if (arrival - release_cycle > 64) begin
+        fail($sformatf("drain clear: new flit %0d reached child 0 %0d cycles after the release, over one sweep, so its expiry was not served by a replay",
+                       value, arrival - release_cycle));
+      end
+    end
+    watch_stop();
+    drain(6000, "drain clear");
+    check_counters();
+  endtask
+
   // Timer of a group whose base returns to an earlier number
   // The scanner arms the group at its first number, the group drains, and after its deadline has
   // passed a sequence write sets the base back to that number. The next flit must get a fresh
@@ -3988,6 +4115,7 @@ module rtx_tb;
       "acks": run_acks();
       "replay": run_replay();
       "replay_rate": run_replay_rate();
+      "drain_clear": run_drain_clear();
       "wrap": run_wrap();
       "bist": run_bist();
       "badacks": run_badacks();
