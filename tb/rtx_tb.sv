@@ -2012,8 +2012,8 @@ module rtx_tb;
     for (index = 0; index < burst; index++) begin
       old_after += watch_count[0][index];
     end
-    $display("tb: drain clear: %0d flits numbered %0d to %0d reached child 0 after the sequence write", old_after,
-             first, value - 16'd1);
+    $display("tb: drain clear: %0d flits numbered below %0d reached child 0 after the sequence write", old_after,
+             value);
     if (watch_count[0][burst] == 0) begin
       fail($sformatf("drain clear: new flit %0d never reached child 0", value));
     end else begin
