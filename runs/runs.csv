@@ -168,3 +168,7 @@ bench-top-1,rtx_top,function,,,,,,,,,ad3989c,signoff run --only bench at -j 2 in
 model-2,engine,model,,,,,,,,,ad3989c,both Murphi models with rumur --threads 2: gbn_protocol no error 2784712 states 175 s; slice_pipeline no error 2831864 states 337 s
 model-ref-2,engine,model,,,,,,,,,ad3989c,python3 model/rtx_model.py --self-test: 20 passed 0 failed
 formal-3,engine,formal,,,,,,,,,0e92cbe,"make formal in 1345 s (one thread): 18 of 19 verdicts as expected; bridge_late_wdata FAIL as expected with the access_wdata patch; tree_written undecided (ERROR at its time limit, exit 2), a listed miss"
+drain-clear-1,rtx_top,function,,,,,,,,,6fc5f53,"+test=drain_clear with the trace at two threads, outside the run list: TIMEOUT 300 BENCH FAIL at seeds 1 to 3 (new flit 3012 at child 0 334 cycles after the egress release, over one sweep; the drain's clear at cycle 1369 removed the flag set at 1299), the listed miss; TIMEOUT 0 BENCH PASS at 38 cycles with the same clear seen only in the trace"
+drain-clear-2,rtx_top,function,,,,,,,,,"6fc5f53 with a scratch RTL copy","reader fix on a copy outside the repository (abort mark in DRAIN, clear only with the flag still set): drain_clear BENCH PASS at 20 cycles for TIMEOUT 300 and 0; twelve listed runs BENCH PASS with transcripts equal to the design's but for the RTL path; abort mark alone also passes drain_clear"
+drain-clear-3,engine,formal,,,,,,,,,"6fc5f53 with scratch copies","replay reader rules with abandonment widened to DRAIN, PDR on scratch copies: design FAIL at step 6 (clear of an abandoned group), fix copy PASS in 8 s, abort mark alone FAIL at step 6"
+drain-clear-4,rtx_top,function,,,,,,,,,6fc5f53,"twelve listed bench runs with the bench of 0e92cbe and of 6fc5f53: byte-equal transcripts, all BENCH PASS; Verilator lint of both benches 28 warnings each; drain_clear on a copy whose scanner never expires fails its setup check as it should"
