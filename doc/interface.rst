@@ -438,7 +438,8 @@ Register writes against traffic
    * - ``GROUP_SEQ`` of a group that is enabled or non-empty
      - ERROR, nothing changes
    * - ``GROUP_SEQ`` of a free group whose replay flag is still set
-     - Accepted, the flag clears and no flit of the group is replayed
+     - Accepted, the flag clears and no flit of the group is read for replay after the write.
+       Flits already read leave with their old numbers and are discarded by the children
    * - ``GROUP_CFG`` enabling a group during BIST or the initialization after it
      - ERROR, nothing changes
    * - ``BIST_CTRL.START`` with traffic or an active group

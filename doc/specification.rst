@@ -337,7 +337,12 @@ The intake clears the flag when the pointer, after any jump, equals ``replay_end
 flit of the group is in the read register, the replay-flit register or the egress register. The reader
 then takes the next flagged group. A replay with nothing left to send (the base already at the end)
 clears as soon as the reader takes it. A ``GROUP_SEQ`` write, which is accepted only for a disabled
-and empty group, also clears the group's flag, and the reader abandons that group.
+and empty group, also clears the group's flag, and the reader abandons that group in whatever state
+the write finds it, streaming or draining. An abandoned group gets no clear when its read path has
+drained, so a flag that a later expiry sets stays until the reader serves it again. Flits of the
+group already read from the window still leave after the write with their old numbers and data, and
+the children discard them as old numbers. A read of the group that has not been granted is
+withdrawn, so nothing is read from the window after the write.
 
 The clear rule is what keeps the order at the children. A new flit of the group can only be admitted
 after the clear, so it reaches the egress register after the last replayed flit has left it. A flit

@@ -95,9 +95,17 @@ Open:
   `make formal` now fail on 110, 96 and 107 and pass on the design; 10 and 103 are proved
   equivalent, 27 only for a stand-in. Mutants 15 and 97 stay alive: the tree's rules fail on both,
   but their proof on the design was undecided, and it stays in `make formal` as a listed miss
-  (`formal-3`, 18 of 19 verdicts as expected, the miss being the tree proof; record `runs/2026-12-25-mutants-final.rst`). A
-  possible fault of the replay reader found by reading (a drain that ends with a normal clear after
-  a sequence write) is listed there and was not simulated.
+  (`formal-3`, 18 of 19 verdicts as expected, the miss being the tree proof; record `runs/2026-12-25-mutants-final.rst`).
+- The replay reader breaks the specification's Replay reader rule when a `GROUP_SEQ` write lands
+  while it drains: the drain still ends with a clear, which removes a flag that a new expiry set
+  after the write, so that flit is replayed one timeout late (no deadlock). The directed run
+  `+test=drain_clear`, outside the run list, fails on the design and is a listed miss
+  (`drain-clear-1`); a reader fix on a copy of the RTL (the abort mark also set in the drain, and
+  the clear sent only with the flag still set) passes it, the listed bench runs and a widened formal
+  rule (`drain-clear-2`, `drain-clear-3`; record `runs/2026-12-24-drain-clear.rst`). The RTL is not
+  changed, since both layouts and their sign-off were built on it; the fix needs both levels rebuilt
+  and signed off again. The specification now states the rule for both states and for flits already
+  read when the write lands.
 - A replay streams below one flit a cycle: about two thirds alone and 0.40 to 0.45 beside new
   flits of its slice. The cause is the egress credit loop of a replayed flit, six cycles against
   four credits, not the bank arbitration, which splits its conflicts evenly (record
