@@ -225,3 +225,50 @@ Not run or not checked
 - The third part of the fix was not tried. The widened formal rule ran only on scratch copies and
   is not in ``make formal``, and the specification's text was not changed. The RTL, the formal
   rules and the documents were left as they are.
+
+Rule and fix kept in the project
+--------------------------------
+
+The fix of the first two points is kept as ``tests/cases/replay_drain_fix.patch``. The reader's
+rule in ``make formal`` now marks a group abandoned when the reader sees its flag clear while it
+streams or drains, and a new task proves the rules on the reader with the patch applied. The RTL
+itself is unchanged. ``make formal`` on ``tb/formal`` of this change (``formal-4``) gives the
+following for the reader:
+
+.. code-block:: text
+
+   formal: replay_written: FAIL, expected PASS
+   formal: replay_abort_removed: FAIL as expected
+   formal: replay_abort_unmarked: FAIL as expected
+   formal: replay_abort_cleared: FAIL as expected
+   formal: replay_egress_unflagged: FAIL as expected
+   formal: replay_drain_fixed: PASS as expected
+
+The written reader fails the assertion that an abandoned group gets no clear (step 19 of the
+counterexample). That failure is a listed miss until the RTL takes the fix.
+
+Trial build with the fix
+------------------------
+
+Both levels were built with the patch applied, in a separate build folder at four threads, to find
+what the fix costs the layout (``reader-fix-1``, ``reader-fix-2``). Synthesis of the slice gives
+33,615 cells against 32,946 (area 11,378.6 against 11,351.6 um2), although only two lines change,
+so the floorplan's outline, which follows the synthesized area at 54%, widens from 217.89 to
+218.376 um. The slice reaches GDS and its views with the flow's finish figures at +26.8 ps setup and
++6.3 ps hold (+49.4 and +9.1 ps on the signed-off slice).
+
+The top follows on a die of 342.738 x 684.180 um and stops at global routing:
+
+.. code-block:: text
+
+   global_route: wns_ps 15.5
+   global_route: hold_wns_ps 4.3
+   global_route: overflow 8
+   global_route: overflow_full 1
+   Error: route.tcl, 84 route: 1 gcell edges overflow their full capacity
+
+The full edge is a horizontal gcell edge of capacity 0 at (169.86, 19.95) um, crossed by one net,
+beside slice 0's clock delay buffers. The signed-off top had 28 overflowing edges and none at full
+capacity. Taking the fix therefore means rebuilding both levels, clearing that edge (or holding the
+slice's outline at 217.89 um, about 0.1% above the 54% start), and running both whole sign-offs
+again. None of that was done here.

@@ -172,3 +172,6 @@ drain-clear-1,rtx_top,function,,,,,,,,,6fc5f53,"+test=drain_clear with the trace
 drain-clear-2,rtx_top,function,,,,,,,,,"6fc5f53 with a scratch RTL copy","reader fix on a copy outside the repository (abort mark in DRAIN, clear only with the flag still set): drain_clear BENCH PASS at 20 cycles for TIMEOUT 300 and 0; twelve listed runs BENCH PASS with transcripts equal to the design's but for the RTL path; abort mark alone also passes drain_clear"
 drain-clear-3,engine,formal,,,,,,,,,"6fc5f53 with scratch copies","replay reader rules with abandonment widened to DRAIN, PDR on scratch copies: design FAIL at step 6 (clear of an abandoned group), fix copy PASS in 8 s, abort mark alone FAIL at step 6"
 drain-clear-4,rtx_top,function,,,,,,,,,6fc5f53,"twelve listed bench runs with the bench of 0e92cbe and of 6fc5f53: byte-equal transcripts, all BENCH PASS; Verilator lint of both benches 28 warnings each; drain_clear on a copy whose scanner never expires fails its setup check as it should"
+reader-fix-1,rtx_slice,finish,26.8,0.0,6.3,,0,44076,,,"0e92cbe with tests/cases/replay_drain_fix.patch applied","make gds-slice abstract-slice at 4 threads in 315 s in a separate build folder: synthesis 33615 cells (32946 without the fix), outline 218.376 x 103.68 um; flow finish figures; not signed off"
+reader-fix-2,rtx_top,route,15.5,0.0,4.3,8,,106139,,,"0e92cbe with tests/cases/replay_drain_fix.patch applied","make gds-top abstract-top at 4 threads on the slice of reader-fix-1: die 342.738 x 684.180 um; stopped at global routing in 468 s with 1 gcell edge over its full capacity (capacity 0 at 169.86 19.95 um); 28 overflowing edges and none full on the signed-off top"
+formal-4,engine,formal,,,,,,,,,working tree on 1bb9856 (committed with this row),"make formal in 1321 s (one thread) with the reader rule widened to the drain: 18 of 20 verdicts as expected; replay_written FAIL (an abandoned group gets its clear, step 19), the design fault listed as a miss; replay_drain_fixed PASS with tests/cases/replay_drain_fix.patch; tree_written undecided at its time limit"

@@ -57,6 +57,7 @@ module replay_rules
   // Reader states
   localparam logic [2:0] READER_IDLE = 3'd0;
   localparam logic [2:0] READER_STREAM = 3'd3;
+  localparam logic [2:0] READER_DRAIN = 3'd4;
 
   logic started;
   logic abandoned;
@@ -77,8 +78,8 @@ module replay_rules
   end
 
   // Follow the reader from the outside
-  // A group is abandoned once the reader, streaming it, sees its flag clear, until the reader is
-  // idle again. The replayed flits' path is followed through the grant, the macro pins and the
+  // A group is abandoned once the reader, streaming or draining it, sees its flag clear, until the
+  // reader is idle again. The replayed flits' path is followed through the grant, the macro pins and the
   // arrival at the egress register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +87,7 @@ module replay_rules
       read_done <= '0;
       replayed_arrival <= '0;
     end else begin
-      if (u_replay.state == READER_STREAM && !u_replay.flagged) begin
+      if ((u_replay.state == READER_STREAM || u_replay.state == READER_DRAIN) && !u_replay.flagged) begin
         abandoned <= 1'b1;
       end else if (u_replay.state == READER_IDLE) begin
         abandoned <= 1'b0;

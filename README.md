@@ -95,16 +95,20 @@ Open:
   `make formal` now fail on 110, 96 and 107 and pass on the design; 10 and 103 are proved
   equivalent, 27 only for a stand-in. Mutants 15 and 97 stay alive: the tree's rules fail on both,
   but their proof on the design was undecided, and it stays in `make formal` as a listed miss
-  (`formal-3`, 18 of 19 verdicts as expected, the miss being the tree proof; record `runs/2026-12-25-mutants-final.rst`).
+  (`formal-4`, 18 of 20 verdicts as expected, the misses being the tree proof and the replay reader's drain below; record `runs/2026-12-25-mutants-final.rst`).
 - The replay reader breaks the specification's Replay reader rule when a `GROUP_SEQ` write lands
   while it drains: the drain still ends with a clear, which removes a flag that a new expiry set
   after the write, so that flit is replayed one timeout late (no deadlock). The directed run
   `+test=drain_clear`, outside the run list, fails on the design and is a listed miss
   (`drain-clear-1`); a reader fix on a copy of the RTL (the abort mark also set in the drain, and
-  the clear sent only with the flag still set) passes it, the listed bench runs and a widened formal
-  rule (`drain-clear-2`, `drain-clear-3`; record `runs/2026-12-24-drain-clear.rst`). The RTL is not
-  changed, since both layouts and their sign-off were built on it; the fix needs both levels rebuilt
-  and signed off again. The specification now states the rule for both states and for flits already
+  the clear sent only with the flag still set, kept as `tests/cases/replay_drain_fix.patch`) passes
+  it, the listed bench runs and the reader's formal rule, which `make formal` now applies to the
+  drain too and which the written reader fails (`drain-clear-2`, `formal-4`; record
+  `runs/2026-12-24-drain-clear.rst`). The RTL is not changed, since both layouts and their sign-off
+  were built on it. A trial build with the fix widens the slice by 0.486 um (synthesis gives 669
+  more cells) and stops the top at global routing on one full gcell edge (`reader-fix-1`,
+  `reader-fix-2`), so the fix needs both levels rebuilt, that edge cleared and both whole sign-offs
+  run again. The specification now states the rule for both states and for flits already
   read when the write lands.
 - A replay streams below one flit a cycle: about two thirds alone and 0.40 to 0.45 beside new
   flits of its slice. The cause is the egress credit loop of a replayed flit, six cycles against
@@ -147,7 +151,7 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms
 | `make early` | early sign-off of both levels |
 | `make scan-sim-slice scan-sim-top xcheck` | scan shift and four-state simulations |
 | `make handoff` | the hand-off views of both levels with a manifest, in `build/handoff` |
-| `make formal` | proofs with the open tools of mutant equivalence and the replay reader's rules (about 13 minutes) |
+| `make formal` | proofs with the open tools of mutant equivalence and the replay reader's rules (about 22 minutes; two verdicts are listed misses, so it exits with an error) |
 | `make check-floorplan-top` | holds the top's placed layout to its outline, strip, channel and pin targets |
 
 The stages hash their inputs, so a stage runs again only when the content of an input changes.
