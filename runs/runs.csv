@@ -175,3 +175,5 @@ drain-clear-4,rtx_top,function,,,,,,,,,6fc5f53,"twelve listed bench runs with th
 reader-fix-1,rtx_slice,finish,26.8,0.0,6.3,,0,44076,,,"0e92cbe with tests/cases/replay_drain_fix.patch applied","make gds-slice abstract-slice at 4 threads in 315 s in a separate build folder: synthesis 33615 cells (32946 without the fix), outline 218.376 x 103.68 um; flow finish figures; not signed off"
 reader-fix-2,rtx_top,route,15.5,0.0,4.3,8,,106139,,,"0e92cbe with tests/cases/replay_drain_fix.patch applied","make gds-top abstract-top at 4 threads on the slice of reader-fix-1: die 342.738 x 684.180 um; stopped at global routing in 468 s with 1 gcell edge over its full capacity (capacity 0 at 169.86 19.95 um); 28 overflowing edges and none full on the signed-off top"
 formal-4,engine,formal,,,,,,,,,working tree on 1bb9856 (committed with this row),"make formal in 1321 s (one thread) with the reader rule widened to the drain: 18 of 20 verdicts as expected; replay_written FAIL (an abandoned group gets its clear, step 19), the design fault listed as a miss; replay_drain_fixed PASS with tests/cases/replay_drain_fix.patch; tree_written undecided at its time limit"
+slice-release-1,rtx_slice,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_slice.toml --release -j 4 beside the top whole run, started 16:56: placement size structure design grid lvs equiv crossings macros parasitics electrical slack corners rtl passed by 3740 s; stopped at 18:02 by the own memory watchdog (available memory under 6 GB while the top whole run held about 30 GB), so no verdict"
+bench-top-2,rtx_top,function,,,,,,,,,b2c5072,"signoff run --only bench at -j 2 in 373 s on the bench with drain_clear (outside the run list): 16 of 16 items; egress intake and merges 1000 each"
