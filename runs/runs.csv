@@ -177,3 +177,4 @@ reader-fix-2,rtx_top,route,15.5,0.0,4.3,8,,106139,,,"0e92cbe with tests/cases/re
 formal-4,engine,formal,,,,,,,,,working tree on 1bb9856 (committed with this row),"make formal in 1321 s (one thread) with the reader rule widened to the drain: 18 of 20 verdicts as expected; replay_written FAIL (an abandoned group gets its clear, step 19), the design fault listed as a miss; replay_drain_fixed PASS with tests/cases/replay_drain_fix.patch; tree_written undecided at its time limit"
 slice-release-1,rtx_slice,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_slice.toml --release -j 4 beside the top whole run, started 16:56: placement size structure design grid lvs equiv crossings macros parasitics electrical slack corners rtl passed by 3740 s; stopped at 18:02 by the own memory watchdog (available memory under 6 GB while the top whole run held about 30 GB), so no verdict"
 bench-top-2,rtx_top,function,,,,,,,,,b2c5072,"signoff run --only bench at -j 2 in 373 s on the bench with drain_clear (outside the run list): 16 of 16 items; egress intake and merges 1000 each"
+ci-9,engine,ci,,,,,,,,,782ffd1,".ci/run in a clean clone with env -i and an empty HOME, started beside the top whole run: tools check and design of function-top passed, then stopped by hand after 4 minutes when available memory fell to 0.2 GB, to keep the top whole run alive; not repeated"
