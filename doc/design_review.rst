@@ -231,5 +231,5 @@ waits for the global route of the top.
      - medium
      - The planned size is the first synthesis's count rounded, 57,000, with the reason stated for
        the scan flops.
-     - The size item of the top's sign-off (``top-quick-1``)
+     - The size item of the top's sign-off (``top-quick-1``; again in the whole run ``top-whole-2``)
      - now

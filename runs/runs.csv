@@ -178,3 +178,4 @@ formal-4,engine,formal,,,,,,,,,working tree on 1bb9856 (committed with this row)
 slice-release-1,rtx_slice,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_slice.toml --release -j 4 beside the top whole run, started 16:56: placement size structure design grid lvs equiv crossings macros parasitics electrical slack corners rtl passed by 3740 s; stopped at 18:02 by the own memory watchdog (available memory under 6 GB while the top whole run held about 30 GB), so no verdict"
 bench-top-2,rtx_top,function,,,,,,,,,b2c5072,"signoff run --only bench at -j 2 in 373 s on the bench with drain_clear (outside the run list): 16 of 16 items; egress intake and merges 1000 each"
 ci-9,engine,ci,,,,,,,,,782ffd1,".ci/run in a clean clone with env -i and an empty HOME, started beside the top whole run: tools check and design of function-top passed, then stopped by hand after 4 minutes when available memory fell to 0.2 GB, to keep the top whole run alive; not repeated"
+top-whole-2,rtx_top,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_top.toml --record -j 8 alone from 16:25 (top layout of 197fd27, slice run slice-whole-5): 20 checks passed (lock size design structure equiv bench coverage rtl gatesim mutants crossings grid placement lvs macros parasitics electrical slack corners drc; DRC on 483 of 2415 windows), 3 not applicable; stopped by hand at 19560 s with power exceptions clocks constrained sdc routing ir levels goals record not ended: the exceptions audit of mbist at SS took 2 h on one thread and func had just begun; no verdict"

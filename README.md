@@ -21,7 +21,8 @@ signed off.
 The layout is the re-planned outline, twice as tall as wide (record
 `runs/2026-12-24-outline-replan.rst`). The slice's figures come from its whole sign-off run
 `slice-whole-5` on the files of `95b7f60`, whose slice layout is that of `303c244`. The top's
-figures come from its layout built from `197fd27`; no later commit changes a layout input.
+figures come from its layout built from `197fd27` and from the top's whole run `top-whole-2` on the
+files of `0e92cbe`; no later commit changes a layout input.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -34,9 +35,9 @@ figures come from its layout built from `197fd27`; no later commit changes a lay
 | Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-5` |
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 55.9% placed | `slice-place-3`, `60e53e4`; `figures-1` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +24.7 ps, +4.2 ps, 0 router violations | `top-finish-6`, `197fd27` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not run whole on this layout: the one whole run was stopped by the out-of-memory handler after 17 minutes. Checks run alone: size 2 of 2, electrical 19 of 19 and slack 63 of 63 (every mode and corner) and routing 6 of 6 pass; the drop check and the goals of that run had not ended at landing | `top-checks-1`, `top-whole-1`, `95b7f60` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not reached. The whole run `top-whole-2` ran alone for 5.4 hours and passed every check that ended: 20 passed (among them size, equivalence, testbench, coverage, mutants, crossings, grid, placement, LVS, DRC, electrical, and slack in every mode and corner) and 3 not applicable. It was stopped with exceptions, clocks, constrained, sdc, power, routing, ir, levels, goals and record not ended, since the exceptions audit of one mode alone took two hours (excerpt in `runs/signoff/rtx_top.txt`) | `top-whole-2`, `0e92cbe` |
 | Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve reads 0.45% VDD and 0.52% VSS with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-checks-1`; `figures-1`; `top-grid-21` |
-| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-checks-1`, `95b7f60` |
+| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-whole-2`, `0e92cbe` |
 | Top die area | at most 240,000 um² | 234,163 um² (342.252 x 684.180 um; the goal's check had not ended at landing) | `top-finish-6`, `197fd27` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.25 x 684.18 um, 2.0 (`make check-floorplan-top`) | `top-place-15`, `22c1693` |
 | Channels between slices | at most 12 um | 8.1 um | `top-place-15` |
@@ -83,13 +84,15 @@ Closed:
 
 Open:
 
-- The top is not signed off. A whole run takes about 6.7 hours on this machine; the one started on
-  this layout (`top-whole-1`) was stopped by the kernel's out-of-memory handler after 17 minutes,
-  since its own process held 13.4 GB beside a gate-level simulator build and a second sign-off run.
-  A whole top run needs the machine to itself. Of its checks, the function checks
-  (`function-top-2`), size, routing, electrical and slack in every mode and corner (`top-checks-1`)
-  have passed on this layout; its drop check and goals had not ended at landing. The first outline's whole run had left `ir` open at VDD
-  2.07%, which stays a row of `signoff/pending` until a whole run reads this layout.
+- The top is not signed off. Its whole run on this layout (`top-whole-2`, alone on the machine at
+  eight jobs) passed all 20 checks that ended in 5.4 hours, DRC and LVS among them, but could not
+  end within a working session: the exceptions audit ran one mode and corner at a time on one
+  thread, and mode mbist at SS alone took two hours (19:46 to 21:47), where the first outline's whole
+  run ended its exceptions check 2.6 hours after its placement check. The run was stopped with its func audit just
+  begun. A whole top run on this layout therefore needs more than the eight hours a session allows
+  on this machine, unless the audit's time is brought down. Of the checks that did not end, routing
+  passed alone earlier (`top-checks-1`). The first outline's whole run had left `ir` open at VDD
+  2.07%, which stays a row of `signoff/pending` until a run reads this layout.
 - Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 96, 97, 103 and 110,
   and 107 at the top (`mutants-slice-5`, `mutants-top-3`). Formal rules of their units in
   `make formal` now fail on 110, 96 and 107 and pass on the design; 10 and 103 are proved
@@ -117,9 +120,9 @@ Open:
   buffer streams a replay at one flit a cycle in a copy of the RTL, at an estimated 7,000 cells at the
   top; the design was not changed, since the throughput goals read 1,000 and the layout is closed
   around four entries.
-- The kit's deck marks every 0.04 um gap between the 0.48 um M8 and M9 straps (rules M8.S.6, M8.S.8,
-  M9.S.6, M9.S.8), which the technology LEF allows. The sign-off DRC passed these straps on the first
-  outline; it was not run on the top's new layout.
+- The sign-off's DRC passed on the top's new layout (`top-whole-2`), on 483 of the die's 2,415
+  windows that it draws; 881,515 markers in 20 rules that stock blocks break too are not judged by
+  it. Windows it did not draw were not checked.
 - On the crossbar gate's tree the extracted routes read 14 to 16 ps later than the global routes,
   where other registers move 3 ps at most; the cause was not found, and the ECO mends the 19 ends
   it leaves under margin. The scan stage's `scan_en` and `test_mode` buffer trees (826 buffers) are
@@ -128,8 +131,10 @@ Open:
   not ended (the slice's maps come from the sign-off's analysis, `slice-ir-1`). The own solve counts
   each memory at the requirements' figures and spreads each slice's load over its pins, so its slice
   share (4.04 mV) reads above the sign-off's (2.34 mV).
-- Release 1.0 is not declared: `make signoff` from a clean checkout and the `--release` runs wait
-  for the top's whole run.
+- Release 1.0 is not declared: `make signoff` from a clean checkout and the top's `--release` run
+  wait for the top's whole run. The slice's `--release` run passed its first fourteen checks and was
+  then stopped by a memory watchdog that kept the top's whole run alive (`slice-release-1`), so it
+  gave no verdict.
 
 ## Building
 
