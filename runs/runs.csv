@@ -179,3 +179,4 @@ slice-release-1,rtx_slice,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_slice
 bench-top-2,rtx_top,function,,,,,,,,,b2c5072,"signoff run --only bench at -j 2 in 373 s on the bench with drain_clear (outside the run list): 16 of 16 items; egress intake and merges 1000 each"
 ci-9,engine,ci,,,,,,,,,782ffd1,".ci/run in a clean clone with env -i and an empty HOME, started beside the top whole run: tools check and design of function-top passed, then stopped by hand after 4 minutes when available memory fell to 0.2 GB, to keep the top whole run alive; not repeated"
 top-whole-2,rtx_top,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_top.toml --record -j 8 alone from 16:25 (top layout of 197fd27, slice run slice-whole-5): 20 checks passed (lock size design structure equiv bench coverage rtl gatesim mutants crossings grid placement lvs macros parasitics electrical slack corners drc; DRC on 483 of 2415 windows), 3 not applicable; stopped by hand at 19560 s with power exceptions clocks constrained sdc routing ir levels goals record not ended: the exceptions audit of mbist at SS took 2 h on one thread and func had just begun; no verdict"
+top-rest-1,rtx_top,signoff,,,,,,,,,0e92cbe,"signoff run signoff/rtx_top.toml --only power,ir,goals,levels,routing,bench --record -j 8 alone from 21:52: bench 16 of 16 (531 s) and power 4 of 4 (3085 s; each slice counted with the 35.2 mW of slice-whole-5; glitch power left out) passed; stopped by hand at 22:44 for landing with ir, routing, levels and goals not ended; no figures recorded"

@@ -36,7 +36,7 @@ files of `0e92cbe`; no later commit changes a layout input.
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 55.9% placed | `slice-place-3`, `60e53e4`; `figures-1` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +24.7 ps, +4.2 ps, 0 router violations | `top-finish-6`, `197fd27` |
 | Top sign-off, all modes and corners | SIGNOFF PASS | not reached. The whole run `top-whole-2` ran alone for 5.4 hours and passed every check that ended: 20 passed (among them size, equivalence, testbench, coverage, mutants, crossings, grid, placement, LVS, DRC, electrical, and slack in every mode and corner) and 3 not applicable. It was stopped with exceptions, clocks, constrained, sdc, power, routing, ir, levels, goals and record not ended, since the exceptions audit of one mode alone took two hours (excerpt in `runs/signoff/rtx_top.txt`) | `top-whole-2`, `0e92cbe` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve reads 0.45% VDD and 0.52% VSS with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-checks-1`; `figures-1`; `top-grid-21` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout: the check's run had not ended at landing; the own solve reads 0.45% VDD and 0.52% VSS with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `top-checks-1`, `top-rest-1`; `figures-1`; `top-grid-21` |
 | Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 57,979 cells | `top-whole-2`, `0e92cbe` |
 | Top die area | at most 240,000 um² | 234,163 um² (342.252 x 684.180 um; the goal's check had not ended at landing) | `top-finish-6`, `197fd27` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.25 x 684.18 um, 2.0 (`make check-floorplan-top`) | `top-place-15`, `22c1693` |
@@ -91,7 +91,9 @@ Open:
   run ended its exceptions check 2.6 hours after its placement check. The run was stopped with its func audit just
   begun. A whole top run on this layout therefore needs more than the eight hours a session allows
   on this machine, unless the audit's time is brought down. Of the checks that did not end, routing
-  passed alone earlier (`top-checks-1`). The first outline's whole run had left `ir` open at VDD
+  passed alone earlier (`top-checks-1`) and power passed alone afterwards, with each slice counted
+  at the 35.2 mW of its own run (`top-rest-1`); the drop check, levels and goals of that run had not
+  ended at landing. The first outline's whole run had left `ir` open at VDD
   2.07%, which stays a row of `signoff/pending` until a run reads this layout.
 - Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 96, 97, 103 and 110,
   and 107 at the top (`mutants-slice-5`, `mutants-top-3`). Formal rules of their units in
