@@ -506,7 +506,10 @@ def main():
                            POWER_SLICE_LEF=arguments.slice_lef, POWER_SLICE_LIB=arguments.slice_lib,
                            POWER_DEF=arguments.top_def if level == "rtx_top" else arguments.slice_def)
         log_path = os.path.join(out, f"{level}.log")
-        run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "scripts/idle_power.tcl"],
+        # Run the power analysis on one thread
+        # At four threads the top's report gave clock buffers 2e6 W each and an infinite total,
+        # while one thread gave 59.4 mW for the same activity, in the same time.
+        run(["openroad", "-exit", "-no_init", "-threads", "1", "scripts/idle_power.tcl"],
             log_path, env=environment)
         level_figures, level_annotation = read_power(log_path)
         figures.update(level_figures)
