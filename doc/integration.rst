@@ -198,27 +198,29 @@ With no group active, the standard-cell power is at most 15% of full load.
      - Memories at storm (sign-off count)
      - Static drop, VDD and VSS
    * - Slice, each
-     - 6.95 to 7.31 mW
-     - 1.63 to 1.76 mW
+     - 6.76 to 7.12 mW
+     - 1.22 to 1.38 mW
      - 30.4 mW
      - 0.334% and 0.333% (sign-off)
    * - Top's own cells
-     - 60.25 mW
-     - 3.74 mW
+     - 59.52 mW
+     - 3.65 mW
      - none
-     - 0.45% and 0.52% (own solve, every cell and slice loaded)
+     - 0.49% and 0.77% (sign-off, each slice as one load); 0.44% and 0.52% (own solve, every cell and
+       slice loaded)
    * - Engine
-     - 103.28 mW
-     - 13.63 mW
+     - 101.43 mW
+     - 11.10 mW
      - 182.4 mW
      - at most 1.37% summed at 1.25 times storm power (own solve)
 
 The standard-cell figures come from the testbench's activity on the routed netlists at TT (run
-``figures-1``): storm over 1,500 cycles of the storm workload, idle over a 2,000-cycle window in
+``figures-8``): storm over 1,500 cycles of the storm workload, idle over a 2,000-cycle window in
 which every slice sleeps at both ends, the timeout scanner sweeps its group table and every slice
-wakes once for a register read. The ratio is 13.2%. Glitch power is not counted, because the
+wakes once for a register read. The ratio is 10.9%. Glitch power is not counted, because the
 activity comes from a simulation without cell delays. The slice's drop is its sign-off figure
-(``slice-whole-5``). The sign-off check holds the top's share to 1.9%.
+(``slice-whole-6``). The sign-off check holds the top's share to 1.9%, and read the top's grid in
+run ``top-rest-3``.
 
 Scan and test
 -------------

@@ -29,4 +29,4 @@ rtx_top,power_mw,357.063
 rtx_top,setup_slack_ns,0.037064
 rtx_top,synth_cells,57664
 rtx_top,timed_endpoints,124068
-rtx_top,wire_length_um,2.09038e+06
+rtx_top,wire_length_um,2.53513e+06

@@ -22,12 +22,13 @@ The layout is the re-planned outline, twice as tall as wide (record
 `runs/2026-12-24-outline-replan.rst`), rebuilt on the repaired RTL (record
 `runs/2026-12-25-repaired-layout.rst`). The slice's figures come from its whole sign-off run
 `slice-whole-6` on the files of `debb967`, whose slice layout no later commit changes. The top's
-figures come from its layout built from `19e6e9e` and from the top's checks run alone on it
-(`top-checks-2`); the top has no whole sign-off run on this layout.
+figures come from its layout built from `19e6e9e` and from the top's checks run alone on it, group
+by group (`top-checks-2`, `top-rest-2`, `top-rest-3`, record `runs/2026-12-25-top-checks-repaired.rst`);
+the top has no whole sign-off run on this layout.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable (excerpt in `runs/signoff/rtx_slice.txt`) | `slice-whole-6`, `debb967` |
+| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable (excerpt in `runs/signoff/rtx_slice.txt`), on files whose slice bench has changed since (see Open) | `slice-whole-6`, `debb967` |
 | Slice die area | at most 23,500 um² | 22,613 um² (218.106 x 103.68 um) | `slice-whole-6` |
 | Slice setup slack at SS, 937.5 MHz | 0 ps or more | +52.3 ps (estimate) | `slice-whole-6` |
 | Slice hold slack, worst corner | 0 ps or more, 4 to 6 ps kept for flat timing | +11.3 ps (estimate) | `slice-whole-6` |
@@ -36,13 +37,14 @@ figures come from its layout built from `19e6e9e` and from the top's checks run 
 | Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-6` |
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 56.0% placed (`scripts/metrics.py`) | `slice-finish-4`, `debb967` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +39.1 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-8`, `19e6e9e` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. The top's checks run alone on it passed size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS; the run was then killed by the kernel's out-of-memory handler with parasitics, electrical, slack, corners, routing, power, levels, goals and DRC not ended (excerpt in `runs/signoff/rtx_top.txt`) | `top-checks-2`, `19e6e9e` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | not read on this layout; the own solve on the layout before the repairs read 0.45% VDD and 0.52% VSS (estimates) with every cell and slice loaded (maps `doc/images/ir_rtx_top_*.png`), and the grid alone with the slices loaded at most 1.01% with the bumps centred and 1.374% with them moved by half a pitch | `figures-1`, `95b7f60`; `top-grid-21` |
+| Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-rest-2`, `02b5c5d` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every layout and timing check passed except those not read: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); there `levels` fails, since the slice's whole run predates the slice bench's present files, and `goals` read no die area without the size check. Not read on this layout: exceptions, clocks, constrained and sdc (the constraints audit, see Open) and the record; the function checks run in the test command (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `02b5c5d` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.77% VSS (3.46 and 5.40 mV at 252 mW, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files); both drop items pass, and the check failed only on the pending row, now removed | `top-rest-3`, `02b5c5d` |
 | Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 59,159 cells | `top-checks-2`, `19e6e9e` |
 | Top die area | at most 240,000 um² | 234,311 um² (342.468 x 684.180 um; the goal's check did not end) | `top-finish-8`, `19e6e9e` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.47 x 684.18 um, 2.0 (`scripts/check_floorplan.py`) | `top-finish-8` |
 | Channels between slices | at most 12 um | 8.1 um | `top-finish-8` |
-| Top hold buffers | only what a report calls for | 6,216 at finish, against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-25-repaired-layout.rst` |
+| Top hold buffers | only what a report calls for | 6,216 at finish, against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`); the rise comes with the repaired slice's Liberty views, whose clock pin loads 10.49 fF against 1.20 fF (`top-hold-trial-2`) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-25-top-checks-repaired.rst` |
 | Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | estimates: setup +5.03 ps (SS); hold +13.16 SS, +8.90 TT, +4.20 FF; inside the slices +12.64 ps at FF; from the acknowledgment inputs +18.90 ps at FF | `flat-timing-7`, `19e6e9e` |
 | Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-6` |
 | Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, and 2 of each proved equivalent by the command | `slice-whole-6` |
@@ -50,8 +52,8 @@ figures come from its layout built from `19e6e9e` and from the top's checks run 
 | Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-6`; `ci-10` |
 | Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner on the layout before the repairs; worst hold +48.0 SS, +25.7 TT, +13.1 FF ps | `handoff-1`, `8b5562b` |
 | SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-6`, `19e6e9e` |
-| Idle-to-full standard-cell power | at most 15% | 13.2% on the layout before the repairs (idle 13.63 mW over 2,000 cycles, storm 103.28 mW over 1,500 cycles; glitch power left out); not measured again | `figures-1`, `95b7f60` |
-| Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels on the layout before the repairs: at most 1.37% (VSS, estimate); not measured again | `figures-1`, `95b7f60` |
+| Idle-to-full standard-cell power | at most 15% | 10.9% (idle 11.10 mW over 2,000 cycles, storm 101.43 mW over 1,500 cycles; glitch power left out) | `figures-8`, `19e6e9e` |
+| Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS, u_slice2 and u_slice3, estimate) | `figures-8`, `19e6e9e` |
 
 Figures marked as estimates rest on the memories' timing and power views, which are typical only.
 The constraints stand in for the memories' slow and fast corners with cell-delay derates of 1.10 and
@@ -80,7 +82,7 @@ Closed:
   `runs/2026-12-25-slice-mends.rst`, `runs/2026-12-25-bist-start-fabric-reset.rst`,
   `runs/2026-12-25-repaired-layout.rst`; design review row G1).
 - The slice signed off on the repaired RTL: SIGNOFF PASS in every mode and corner
-  (`slice-whole-6`).
+  (`slice-whole-6`, on the files of `debb967`).
 - The outline twice as tall as wide: the slice on 380 rows with its register files in a column at
   the east end, the top's slices at a 111.8 um pitch, and the floorplan check of both levels in CI.
 - The slice from synthesis to GDS with its LEF and a Liberty view for each corner, each written in
@@ -90,6 +92,10 @@ Closed:
   Hold is repaired once, on global routes whose estimates follow the kit's extraction rules, and
   each slice's clock pin is delayed to the middle of its own tree, so both levels share one mean
   clock arrival (record `runs/2026-12-24-top-clock-hold.rst`).
+- The top's layout and timing checks on the repaired layout, run alone group by group: every
+  check read passed, among them slack in all nine modes and corners, DRC, routing, power and the
+  drop (`top-checks-2`, `top-rest-2`, `top-rest-3`). The idle-to-full power (10.9%)
+  and the summed drop (1.37%) hold on it (`figures-8`).
 - The top's grid keeps M7 pairs every 2.176 um over the slices with full V6 arrays (7 x 4 cuts) at
   every crossing with a slice's M6 supply pin, and the bumps stay centred on the die.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlists, SPEF per corner and
@@ -99,26 +105,26 @@ Closed:
 
 Open:
 
-- The top is not signed off. No whole top run was made on the repaired layout: the last whole run
-  on the re-planned outline (`top-whole-2`, alone on the machine at eight jobs) passed all 20 checks
-  that ended in 5.4 hours but could not end within the eight hours that a working session allows,
-  because the exceptions audit runs one mode and corner at a time on one thread and took two hours
-  for mode mbist at SS alone. On the repaired layout the top's checks were run alone without the
-  audit's checks (exceptions, clocks, constrained, sdc), the drop check and the function checks
-  (`top-checks-2`, see the table); the function checks run in the test command. That run passed
-  nine checks and was killed by the kernel's out-of-memory handler at 13:19 while a second
-  sign-off run of the function checks built its simulators beside it, so the top's timing on the
-  repaired layout rests on the flow's figures and flat timing, not on the sign-off's slack check.
-  The first outline's
-  whole run had left `ir` open at VDD 2.07%, which stays a row of `signoff/pending` until a run
-  reads this layout.
+- The top is not signed off. No whole top run was made on the repaired layout, because one cannot
+  end within the eight hours that a working session allows: the exceptions check first times the
+  nine modes and corners one after another (1.5 hours), and its audit then takes two hours for each
+  mode on one thread (func at SS 18:02 to 20:01 and shift at SS 20:02 to 22:01 in `top-exc-1`),
+  during which the command starts no other layout job. The top's checks were therefore run alone,
+  group by group (see the table), and exceptions, clocks, constrained and sdc were not read on this
+  layout. The top's `levels` check fails on this layout: the slice's whole run `slice-whole-6` was
+  made on the files of `debb967`, and the slice's bench, which runs the slice inside the top's
+  testbench, reads `rtl/rtx_cfg_bridge.sv` and `tb/rtx_tb.sv`, changed since by the BIST start mend
+  and the extended `bist_refused` run, and its run list in `designs/rtx_slice.json` gained
+  `bist_hreset`. The slice's layout inputs are unchanged, but its whole run must be made again on
+  the present files.
 - The top's hold buffers rose from 2,616 to 6,216 with the repairs, most of them in chains on the
-  intake inputs into the slices; the flow meets hold with them, but the cause of the larger need was
-  not found (record `runs/2026-12-25-repaired-layout.rst`).
-- The own figures were not measured again on the repaired layout, apart from the SLVT share and the
-  slice's utilization: the idle-to-full power (13.2%), the summed drop (1.37%), the top's drop maps
-  and the scan shift timing into the slices come from the layout before the repairs (`figures-1`,
-  `handoff-1`).
+  inputs. A trial with the old top and the repaired slice's Liberty views alone gave 5,973: the
+  repaired slice's root clock buffer stands about 60 um from its clock pin, so the pin loads 10.49 fF
+  against 1.20 fF, the top's tree is deeper and about 35 ps later at FF, and each input path needs
+  that much more hold delay. Holding the slice's root buffer at its pin was not tried, since it
+  needs both levels laid out and signed off again (record `runs/2026-12-25-top-checks-repaired.rst`).
+- The scan shift timing into the slices comes from `handoff-1`, on the layout before the repairs;
+  `make handoff` was not run again.
 - Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 98, 99 and 105
   (`slice-whole-6`), and 109 at the top (`mutants-top-5`, on the RTL and bench of `802ee02`, 30 of
   30 and 19 of 20 caught). Formal rules of their units in `make formal` fail on the replay reader's
@@ -136,7 +142,7 @@ Open:
   buffer streams a replay at one flit a cycle in a copy of the RTL, at an estimated 7,000 cells at the
   top; the design was not changed, since the throughput goals read 1,000 and the layout is closed
   around four entries.
-- The sign-off's DRC draws only some of the die's windows (the slice 51 of 253; on the repaired top the check did not end);
+- The sign-off's DRC draws only some of the die's windows (the slice 51 of 253, the top 483 of 2,415 in `top-rest-2`);
   markers in the rules that stock blocks break too are not judged by it. Windows it did not draw
   were not checked.
 - On the crossbar gate's tree the extracted routes read 14 to 16 ps later than the global routes,
