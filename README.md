@@ -69,8 +69,9 @@ Closed:
 
 - The specification with its floorplan, clocking, resets and review table, the two Murphi protocol
   models (`make model`), a transaction-level reference model (`model/`), and proofs with the open
-  tools of surviving mutants, of the replay reader's rules and of the bridge's core reset sample
-  (`make formal`, records `runs/2026-12-24-test-gaps.rst`, `runs/2026-12-25-mutants-final.rst`).
+  tools of surviving mutants, of the replay reader's rules, of the minimum tree's rules and of the
+  bridge's core reset sample (`make formal`, records `runs/2026-12-24-test-gaps.rst`,
+  `runs/2026-12-25-mutants-final.rst`, `runs/2026-12-26-tree-proof.rst`).
 - The RTL of every unit at full size and the self-checking testbench. RTL freeze was declared at
   `b6ede78`. Since then the register bus took a register stage halfway up the taller slice column
   (record `runs/2026-12-24-outline-replan.rst`), and seven faults seen at the ports or found by
@@ -129,9 +130,9 @@ Open:
   (`slice-whole-6`), and 109 at the top (`mutants-top-5`, on the RTL and bench of `802ee02`, 30 of
   30 and 19 of 20 caught). Formal rules of their units in `make formal` fail on the replay reader's
   and the egress's mutants (98, 109) and pass on the design; 10 and 105 are proved equivalent, and
-  27 only for a stand-in. Mutants 15 and 99 stay alive: the tree's rules fail on both, but their
-  proof on the design was undecided, and it stays in `make formal` as a listed miss (`formal-5`, 21
-  of 22 verdicts as expected). At the top, the extended `bist_refused` run catches mutant 5 (a
+  27 only for a stand-in. The tree's rules fail on mutants 15 and 99 and are proved on the design
+  by k-induction (`formal-6`, 22 of 22 verdicts as expected; record
+  `runs/2026-12-26-tree-proof.rst`). At the top, the extended `bist_refused` run catches mutant 5 (a
   start's tracking in the bridge), and the `reset_core` run, which times the core reset's ERROR
   response to the edge, catches mutant 21 (the synchronizer with one flop; record
   `runs/2026-12-25-core-reset-edge.rst`).
@@ -172,7 +173,7 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms
 | `make early` | early sign-off of both levels |
 | `make scan-sim-slice scan-sim-top xcheck` | scan shift and four-state simulations |
 | `make handoff` | the hand-off views of both levels with a manifest, in `build/handoff` |
-| `make formal` | proofs with the open tools of mutant equivalence, the replay reader's rules and the bridge's core reset rule (about 19 minutes; the tree proof is undecided, a listed miss, so it exits with an error) |
+| `make formal` | proofs with the open tools of mutant equivalence and of the rules of the replay reader, the window, the minimum tree and the bridge's core reset (about 12 minutes) |
 | `make check-floorplan-top` | holds the top's placed layout to its outline, strip, channel and pin targets |
 
 The stages hash their inputs, so a stage runs again only when the content of an input changes.
