@@ -1,6 +1,8 @@
 include = ["signoff/rtx_top.limits.toml", "signoff/rtx_top.power.toml"]
 design = "designs/rtx_top.json"
-patience = 2
+# The constraints audit takes about two hours a mode on one thread at this size, at
+# the edge of a doubled time-out, so every time-out is multiplied by four
+patience = 4
 
 # Netlist and layout of the flow
 [files]
