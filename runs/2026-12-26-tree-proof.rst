@@ -2,7 +2,7 @@ Minimum tree rules proved
 =========================
 
 Runs ``tree-proof-1`` (single proofs of ``tb/formal/tree.sby`` and of cut-down copies of its rule,
-by hand, two processes each, on ``6ba9144``) and ``formal-6`` (``make formal`` on ``172c916``). The
+by hand, two processes each, on ``6ba9144``) and ``formal-6`` (``make formal`` on ``87bbc5b``). The
 RTL, the rule and both fault patches did not change.
 
 Cause

@@ -21,36 +21,37 @@ signed off.
 The layout is the re-planned outline, twice as tall as wide (record
 `runs/2026-12-24-outline-replan.rst`), rebuilt on the repaired RTL (record
 `runs/2026-12-25-repaired-layout.rst`). The slice's figures come from its whole sign-off run
-`slice-whole-6` on the files of `debb967`, whose slice layout no later commit changes. The top's
-figures come from its layout built from `19e6e9e` and from the top's checks run alone on it, group
-by group (`top-checks-2`, `top-rest-2`, `top-rest-3`, record `runs/2026-12-25-top-checks-repaired.rst`);
-the top has no whole sign-off run on this layout.
+`slice-whole-7` on the files of `6ba9144`, whose slice layout inputs equal those of `debb967`. The
+top's figures come from its layout built from `19e6e9e` and from the top's checks run alone on it,
+group by group (`top-checks-2`, `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1` and the
+constraints audit mode by mode; records `runs/2026-12-25-top-checks-repaired.rst`,
+`runs/2026-12-26-signoff-reruns.rst`). The top has no whole sign-off run on this layout.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable (excerpt in `runs/signoff/rtx_slice.txt`), on files whose slice bench has changed since (see Open) | `slice-whole-6`, `debb967` |
-| Slice die area | at most 23,500 um² | 22,613 um² (218.106 x 103.68 um) | `slice-whole-6` |
-| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +52.3 ps (estimate) | `slice-whole-6` |
-| Slice hold slack, worst corner | 0 ps or more, 4 to 6 ps kept for flat timing | +11.3 ps (estimate) | `slice-whole-6` |
-| Slice static drop at storm power | at most 0.5% | 0.334% VDD, 0.333% VSS (estimates; maps `doc/images/ir_rtx_slice_*.png` from `slice-ir-1`, on the slice layout before the repairs) | `slice-whole-6`; `slice-ir-1` |
-| Slice power at storm | recorded | 35.2 mW (estimate), of which the memories 30.4 mW with the 0.5 mW that the limits add to each bank | `slice-whole-6` |
-| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-6` |
+| Slice sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable (excerpt in `runs/signoff/rtx_slice.txt`) | `slice-whole-7`, `6ba9144` |
+| Slice die area | at most 23,500 um² | 22,613 um² (218.106 x 103.68 um) | `slice-whole-7` |
+| Slice setup slack at SS, 937.5 MHz | 0 ps or more | +52.3 ps (estimate) | `slice-whole-7` |
+| Slice hold slack, worst corner | 0 ps or more, 4 to 6 ps kept for flat timing | +11.3 ps (estimate) | `slice-whole-7` |
+| Slice static drop at storm power | at most 0.5% | 0.334% VDD, 0.333% VSS (estimates; maps `doc/images/ir_rtx_slice_*.png` from `slice-ir-1`, on the slice layout before the repairs) | `slice-whole-7`; `slice-ir-1` |
+| Slice power at storm | recorded | 35.2 mW (estimate), of which the memories 30.4 mW with the 0.5 mW that the limits add to each bank | `slice-whole-7` |
+| Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-7` |
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 56.0% placed (`scripts/metrics.py`) | `slice-finish-4`, `debb967` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +39.1 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-8`, `19e6e9e` |
 | Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-rest-2`, `02b5c5d` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every layout and timing check passed except those not read: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); there `levels` fails, since the slice's whole run predates the slice bench's present files, and `goals` read no die area without the size check. Not read on this layout: exceptions, clocks, constrained and sdc (the constraints audit, see Open) and the record; the function checks run in the test command (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `02b5c5d` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every check read passed: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); levels with the slice's present whole run, and size (`top-levels-1`); goals 4 of 4 (`top-goals-1`). Exceptions, clocks, constrained and sdc, the constraints audit, gave ERROR in `top-func-1` and `top-shift-1`, whose audit ran out at 120 minutes, and a second read with longer time-outs had not ended at this commit (see Open). The record was not read (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1`, `top-func-1`, `top-shift-1`; `6ba9144` |
 | Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.77% VSS (3.46 and 5.40 mV at 252 mW, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files); both drop items pass, and the check failed only on the pending row, now removed | `top-rest-3`, `02b5c5d` |
-| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items); synthesis reports 59,159 cells | `top-checks-2`, `19e6e9e` |
-| Top die area | at most 240,000 um² | 234,311 um² (342.468 x 684.180 um; the goal's check did not end) | `top-finish-8`, `19e6e9e` |
+| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items), 59,153 cells | `top-levels-1`, `6ba9144` |
+| Top die area | at most 240,000 um² | 234,310 um² (342.468 x 684.180 um), goal passes | `top-goals-1`, `6ba9144` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.47 x 684.18 um, 2.0 (`scripts/check_floorplan.py`) | `top-finish-8` |
 | Channels between slices | at most 12 um | 8.1 um | `top-finish-8` |
-| Top hold buffers | only what a report calls for | 6,216 at finish, against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`); the rise comes with the repaired slice's Liberty views, whose clock pin loads 10.49 fF against 1.20 fF (`top-hold-trial-2`) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-25-top-checks-repaired.rst` |
+| Top hold buffers | only what a report calls for | 6,216 at finish, against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`). The rise lies on the 1,536 intake ends into the slices, which lost 32 ps of hold at FF before repair; a top without the slices' clock delay holds 3,978 (`top-hold-cause-1`, not taken, see Open) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-26-top-hold-cause.rst` |
 | Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | estimates: setup +5.03 ps (SS); hold +13.16 SS, +8.90 TT, +4.20 FF; inside the slices +12.64 ps at FF; from the acknowledgment inputs +18.90 ps at FF | `flat-timing-7`, `19e6e9e` |
-| Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-6` |
-| Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, and 2 of each proved equivalent by the command | `slice-whole-6` |
+| Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-7` |
+| Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, and 2 of each proved equivalent by the command | `slice-whole-7` |
 | Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-5`, `802ee02` |
-| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-6`; `ci-10` |
-| Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner on the layout before the repairs; worst hold +48.0 SS, +25.7 TT, +13.1 FF ps | `handoff-1`, `8b5562b` |
+| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-7`; `ci-12` |
+| Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst setup +4,156.7 ps SS, worst hold +82.6 SS, +41.3 TT, +19.9 FF ps | `handoff-2`, `6ba9144` |
 | SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-6`, `19e6e9e` |
 | Idle-to-full standard-cell power | at most 15% | 10.9% (idle 11.10 mW over 2,000 cycles, storm 101.43 mW over 1,500 cycles; glitch power left out) | `figures-8`, `19e6e9e` |
 | Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS, u_slice2 and u_slice3, estimate) | `figures-8`, `19e6e9e` |
@@ -83,7 +84,7 @@ Closed:
   `runs/2026-12-25-slice-mends.rst`, `runs/2026-12-25-bist-start-fabric-reset.rst`,
   `runs/2026-12-25-repaired-layout.rst`; design review row G1).
 - The slice signed off on the repaired RTL: SIGNOFF PASS in every mode and corner
-  (`slice-whole-6`, on the files of `debb967`).
+  (`slice-whole-7`, on the files of `6ba9144`).
 - The outline twice as tall as wide: the slice on 380 rows with its register files in a column at
   the east end, the top's slices at a 111.8 um pitch, and the floorplan check of both levels in CI.
 - The slice from synthesis to GDS with its LEF and a Liberty view for each corner, each written in
@@ -92,42 +93,43 @@ Closed:
 - The top from synthesis to GDS with no router violation, on the repaired RTL (`top-finish-8`).
   Hold is repaired once, on global routes whose estimates follow the kit's extraction rules, and
   each slice's clock pin is delayed to the middle of its own tree, so both levels share one mean
-  clock arrival (record `runs/2026-12-24-top-clock-hold.rst`).
-- The top's layout and timing checks on the repaired layout, run alone group by group: every
-  check read passed, among them slack in all nine modes and corners, DRC, routing, power and the
-  drop (`top-checks-2`, `top-rest-2`, `top-rest-3`). The idle-to-full power (10.9%)
-  and the summed drop (1.37%) hold on it (`figures-8`).
+  clock arrival (record `runs/2026-12-24-top-clock-hold.rst`). On the repaired slice that delay
+  overshoots: flat timing of `top-finish-8` reads the slices' registers 10.4 ps (FF) and 18.7 ps
+  (SS) behind the top's (record `runs/2026-12-26-top-hold-cause.rst`).
+- The top's checks on the repaired layout, run alone group by group: every check read passed,
+  among them levels with the slice's present whole run, goals, slack in all nine modes and
+  corners, DRC, routing, power and the drop (`top-checks-2`, `top-rest-2`, `top-rest-3`,
+  `top-levels-1`, `top-goals-1`). The idle-to-full power (10.9%) and the summed drop (1.37%) hold
+  on it (`figures-8`).
 - The top's grid keeps M7 pairs every 2.176 um over the slices with full V6 arrays (7 x 4 cuts) at
   every crossing with a slice's M6 supply pin, and the bumps stay centred on the die.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlists, SPEF per corner and
   each mode's constraints with a manifest, checks each LEF against its layout and each Liberty view
-  for the scan arcs (`handoff-1`, on the layout before the repairs; integration notes, Views
-  delivered).
+  for the scan arcs (`handoff-2`; integration notes, Views delivered).
 
 Open:
 
-- The top is not signed off. No whole top run was made on the repaired layout, because one cannot
-  end within the eight hours that a working session allows: the exceptions check first times the
-  nine modes and corners one after another (1.5 hours), and its audit then takes two hours for each
-  mode on one thread (func at SS 18:02 to 20:01 and shift at SS 20:02 to 22:01 in `top-exc-1`),
-  during which the command starts no other layout job. The top's checks were therefore run alone,
-  group by group (see the table), and exceptions, clocks, constrained and sdc were not read on this
-  layout. The top's `levels` check fails on this layout: the slice's whole run `slice-whole-6` was
-  made on the files of `debb967`, and the slice's bench, which runs the slice inside the top's
-  testbench, reads `rtl/rtx_cfg_bridge.sv` and `tb/rtx_tb.sv`, changed since by the BIST start mend
-  and the extended `bist_refused` run, and its run list in `designs/rtx_slice.json` gained
-  `bist_hreset`. The slice's layout inputs are unchanged, but its whole run must be made again on
-  the present files.
-- The top's hold buffers rose from 2,616 to 6,216 with the repairs, most of them in chains on the
-  inputs. A trial with the old top and the repaired slice's Liberty views alone gave 5,973: the
-  repaired slice's root clock buffer stands about 60 um from its clock pin, so the pin loads 10.49 fF
-  against 1.20 fF, the top's tree is deeper and about 35 ps later at FF, and each input path needs
-  that much more hold delay. Holding the slice's root buffer at its pin was not tried, since it
-  needs both levels laid out and signed off again (record `runs/2026-12-25-top-checks-repaired.rst`).
-- The scan shift timing into the slices comes from `handoff-1`, on the layout before the repairs;
-  `make handoff` was not run again.
+- The top is not signed off. No whole top run was made on the repaired layout, because one does
+  not end within the eight hours that a working session allows: the constraints audit of the
+  exceptions check takes about two hours a mode on one thread, after 1.5 hours of timing the nine
+  modes and corners, and the command starts no other layout job while it runs. The checks were
+  therefore run alone, group by group, and the audit mode by mode from one-mode copies of the
+  configuration (record `runs/2026-12-26-signoff-reruns.rst`), which is no sign-off. Exceptions,
+  clocks, constrained and sdc have not been read to an end on this layout. The top's time-outs are
+  now multiplied by four, since the audit ran out at the doubled limit of 120 minutes in
+  `top-func-1` and `top-shift-1`.
+- The top's hold buffers stand at 6,216 against 2,616 before the repairs. The rise lies on the
+  1,536 intake ends from the top's ports into the slices' `res_data` pins, which lost 32 ps of hold
+  at FF before repair: 14 ps because the repaired slice closes its intake hold nearer its own mean
+  clock, 10 ps because the delay that the top adds at each slice's clock pin now overshoots the
+  middle of the slice's tree, and 7 ps from the deeper top tree's derates. The slice's clock pin
+  load is not the cause: a buffer at that pin (`top-hold-trial-3`) left 6,612. Without the delay at
+  the slices' clock pins the top finishes with 3,978 hold buffers, flat timing passing in every
+  mode and corner and the sign-off slack check at 63 of 63 (+17.7 ps setup at SS, +2.0 ps hold at
+  FF; `top-hold-cause-1`, `runs/trials/top-no-slice-clock-delay.patch`). It was not taken into this
+  layout, whose checks would all have to be read again (record `runs/2026-12-26-top-hold-cause.rst`).
 - Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 98, 99 and 105
-  (`slice-whole-6`), and 109 at the top (`mutants-top-5`, on the RTL and bench of `802ee02`, 30 of
+  (`slice-whole-7`), and 109 at the top (`mutants-top-5`, on the RTL and bench of `802ee02`, 30 of
   30 and 19 of 20 caught). Formal rules of their units in `make formal` fail on the replay reader's
   and the egress's mutants (98, 109) and pass on the design; 10 and 105 are proved equivalent, and
   27 only for a stand-in. The tree's rules fail on mutants 15 and 99 and are proved on the design
