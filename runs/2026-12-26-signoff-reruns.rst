@@ -2,9 +2,10 @@ Sign-off reruns on the repaired layout
 ======================================
 
 Runs ``slice-whole-7``, ``top-levels-1``, ``top-goals-1``, ``top-func-1``, ``top-shift-1``,
-``top-mbist-1``, ``handoff-2``, ``top-hold-trial-3`` and ``formal-7``. Every run read the layouts of
-``top-finish-8`` and of the slice behind it (layout of ``19e6e9e``), built again from the files of
-``6ba9144``; no layout stage reran, since no layout input has changed.
+``top-mbist-1``, ``handoff-2``, ``top-hold-trial-3``, ``formal-7`` and ``ci-12``. The sign-off and
+hand-off runs read the layouts of ``top-finish-8`` and of the slice behind it (layout of
+``19e6e9e``), built again from the files of ``6ba9144``; no layout stage reran, since no layout
+input has changed.
 
 Slice whole run
 ---------------
@@ -65,8 +66,8 @@ one of the top's 4,220 ports before and after the path exceptions, on one thread
 the nine modes and corners first and starts no other layout job while an audit runs. To read the
 audit on this layout within a working session, each mode was run alone, side by side, from a copy of
 ``signoff/rtx_top.toml`` with the other two ``[[mode]]`` tables removed and ``name = "rtx_top"``
-added (not committed), with
-``--only exceptions,clocks,constrained,sdc`` and an output folder of its own.
+added (not committed), with ``--only exceptions,clocks,constrained,sdc`` and an output folder of its
+own.
 
 ``top-func-1`` and ``top-shift-1`` each timed their three corners in about 40 minutes and then ran
 the audit at SS. Both ran out at the limit of 120 minutes that ``patience = 2`` gives, with all
@@ -167,6 +168,6 @@ Not run
 
 No whole top run was made. The constraints audit alone takes about two hours a mode on one thread,
 and the command starts no other layout job while it runs, so a whole top run does not end within a
-working session. The modes were therefore audited in three runs side by side, from one-mode copies
-of the configuration. The top's checks read on this layout are now every check except ``record``,
-but across separate runs, which is no sign-off. ``.ci/run`` ran on ``d12f1ff`` beside the audits (``ci-12``): 9 passed, 0 failed in 2,785 s.
+working session. The exceptions, clocks, constrained and sdc checks have not been read to an end on
+this layout, and the record check was not run. ``.ci/run`` ran on ``d12f1ff`` beside the audits
+(``ci-12``): 9 passed, 0 failed in 2,785 s.
