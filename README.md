@@ -49,7 +49,7 @@ constraints audit mode by mode; records `runs/2026-12-25-top-checks-repaired.rst
 | Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | estimates: setup +5.03 ps (SS); hold +13.16 SS, +8.90 TT, +4.20 FF; inside the slices +12.64 ps at FF; from the acknowledgment inputs +18.90 ps at FF | `flat-timing-7`, `19e6e9e` |
 | Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-7` |
 | Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, and 2 of each proved equivalent by the command | `slice-whole-7` |
-| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-5`, `802ee02` |
+| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-5`, `802ee02`; `ci-12`, `d12f1ff` |
 | Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-7`; `ci-12` |
 | Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst setup +4,156.7 ps SS, worst hold +82.6 SS, +41.3 TT, +19.9 FF ps | `handoff-2`, `6ba9144` |
 | SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-6`, `19e6e9e` |
