@@ -2,7 +2,7 @@ Sign-off reruns on the repaired layout
 ======================================
 
 Runs ``slice-whole-7``, ``top-levels-1``, ``top-goals-1``, ``top-func-1``, ``top-shift-1``,
-``top-mbist-1``, ``handoff-2``, ``top-hold-trial-3``, ``formal-7`` and ``ci-12``. The sign-off and
+``top-mbist-1``, ``top-func-2``, ``top-shift-2``, ``top-mbist-2``, ``handoff-2``, ``top-hold-trial-3``, ``formal-7`` and ``ci-12``. The sign-off and
 hand-off runs read the layouts of ``top-finish-8`` and of the slice behind it (layout of
 ``19e6e9e``), built again from the files of ``6ba9144``; no layout stage reran, since no layout
 input has changed.
@@ -82,8 +82,49 @@ The func audit had traced all 4,220 ports before the exceptions and 3,494 after 
 audit 4,220 and 3,733. In ``top-exc-1`` the func audit had ended in 119 minutes with less beside it.
 ``top-mbist-1`` was stopped by hand 77 minutes into its audit. The top's configuration now
 multiplies every time-out by four, and the three modes were started again with that setting
-(``top-func-2``, ``top-mbist-2`` from 02:31, ``top-shift-2`` from 02:43). They had not ended when
-this record was written.
+(``top-func-2``, ``top-mbist-2`` from 02:31, ``top-shift-2`` from 02:43). Their audits took
+about two and a half hours each, side by side, and all three ended between 05:44 and 05:50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - func
+     - shift
+     - mbist
+   * - exceptions
+     - PASS, 3 of 3
+     - PASS, 3 of 3
+     - PASS, 3 of 3
+   * - clocks
+     - PASS, 8 of 8
+     - PASS, 8 of 8
+     - PASS, 8 of 8
+   * - constrained
+     - FAIL, 10 of 12
+     - FAIL, 11 of 12
+     - FAIL, 10 of 12
+   * - sdc
+     - FAIL, 11 of 12
+     - FAIL, 9 of 12
+     - FAIL, 11 of 12
+
+Every failing item compares the modes with each other, and a copy that holds one mode cannot meet
+it:
+
+.. code-block:: text
+
+   fail inputs: 33 inputs are cut in every mode (give an asynchronous one a set_max_delay): scan_in[0], ...
+   fail held: 2 resets or [[inserted]] enables keep one value in every mode (free them, or add the other [[mode]]): scan_en, test_mode
+   fail unmatched: 4 tighter limits bind nothing (optional = true where only some variants have it): [[timing.clock]] mbist matches no mode, ...
+   fail target/clk: 10 ns (at most 1.0667), the shortest period of any mode, against the design's target_ns
+
+The scan inputs are timed in shift and cut in the other two modes, ``scan_en`` and ``test_mode``
+take both values across the three modes, each limit names a mode that the copy left out, and the
+shortest period of the three modes is the functional one. That reading is not a verdict: these
+items are judged only in a run that holds all three modes, and none was made on this layout. Every
+other item of the four checks passed in every mode. The func audit counted 41,531 timed endpoints
+and 10 exceptions over 362 endpoints, the shift audit 41,597 and 8 over 296.
 
 Hand-off views
 --------------
@@ -168,6 +209,6 @@ Not run
 
 No whole top run was made. The constraints audit alone takes about two hours a mode on one thread,
 and the command starts no other layout job while it runs, so a whole top run does not end within a
-working session. The exceptions, clocks, constrained and sdc checks have not been read to an end on
-this layout, and the record check was not run. ``.ci/run`` ran on ``d12f1ff`` beside the audits
+working session. The constrained and sdc checks were read only in one-mode copies, where the items
+that compare modes fail, and the record check was not run. ``.ci/run`` ran on ``d12f1ff`` beside the audits
 (``ci-12``): 9 passed, 0 failed in 2,785 s.

@@ -39,7 +39,7 @@ constraints audit mode by mode; records `runs/2026-12-25-top-checks-repaired.rst
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 56.0% placed (`scripts/metrics.py`) | `slice-finish-4`, `debb967` |
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +39.1 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-8`, `19e6e9e` |
 | Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-rest-2`, `02b5c5d` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every check read passed: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); levels with the slice's present whole run, and size (`top-levels-1`); goals 4 of 4 (`top-goals-1`). Exceptions, clocks, constrained and sdc, the constraints audit, gave ERROR in `top-func-1` and `top-shift-1`, whose audit ran out at 120 minutes, and a second read with longer time-outs had not ended at this commit (see Open). The record was not read (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1`, `top-func-1`, `top-shift-1`; `6ba9144` |
+| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every check read passed: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); levels with the slice's present whole run, and size (`top-levels-1`); goals 4 of 4 (`top-goals-1`). The constraints audit, read mode by mode from one-mode copies of the configuration: exceptions and clocks pass in every mode, and constrained and sdc pass every item except those that compare the modes, which such a copy cannot meet (see Open). The record was not read (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1`, `top-func-2`, `top-shift-2`, `top-mbist-2`; `6ba9144`, `6e933bd` |
 | Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.77% VSS (3.46 and 5.40 mV at 252 mW, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files); both drop items pass, and the check failed only on the pending row, now removed | `top-rest-3`, `02b5c5d` |
 | Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items), 59,153 cells | `top-levels-1`, `6ba9144` |
 | Top die area | at most 240,000 um² | 234,310 um² (342.468 x 684.180 um), goal passes | `top-goals-1`, `6ba9144` |
@@ -114,10 +114,12 @@ Open:
   exceptions check takes about two hours a mode on one thread, after 1.5 hours of timing the nine
   modes and corners, and the command starts no other layout job while it runs. The checks were
   therefore run alone, group by group, and the audit mode by mode from one-mode copies of the
-  configuration (record `runs/2026-12-26-signoff-reruns.rst`), which is no sign-off. Exceptions,
-  clocks, constrained and sdc have not been read to an end on this layout. The top's time-outs are
-  now multiplied by four, since the audit ran out at the doubled limit of 120 minutes in
-  `top-func-1` and `top-shift-1`.
+  configuration (record `runs/2026-12-26-signoff-reruns.rst`), which is no sign-off. There
+  exceptions and clocks pass in every mode (`top-func-2`, `top-shift-2`, `top-mbist-2`), and
+  constrained and sdc fail only on the items that compare the modes (scan inputs cut, `scan_en` and
+  `test_mode` held, limits of the other modes, the shortest period), which are judged only in a run
+  that holds all three modes. The top's time-outs are now multiplied by four, since the audit ran
+  out at the doubled limit of 120 minutes in `top-func-1` and `top-shift-1`.
 - The top's hold buffers stand at 6,216 against 2,616 before the repairs. The rise lies on the
   1,536 intake ends from the top's ports into the slices' `res_data` pins, which lost 32 ps of hold
   at FF before repair: 14 ps because the repaired slice closes its intake hold nearer its own mean
