@@ -21,7 +21,6 @@ if {$antennas > 0} {
 }
 
 # Fill the rows
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
 filler_placement $finish_fill_cells
 global_connect
 check_placement

@@ -220,6 +220,15 @@ set eco_hold_target $cts_hold_margin
 # Finish
 # The kit's technology LEF has no antenna rules and its library no diode cell.
 set finish_diode_cell {}
-set finish_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Fill the rows with decap cells first
+# The east strip is mostly empty rows. Two-site fillers alone put 2.7 million cells there,
+# and the layout database grew from 0.26 to 0.9 GB. Decap cells up to ten sites wide
+# need 0.35 million, and the router's check after fill finds no violation with them.
+set finish_fill_cells {}
+foreach vt {L R SL} {
+  foreach width {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend finish_fill_cells ${width}_ASAP7_75t_$vt
+  }
+}
 set finish_spef_corners {SS TT FF}
