@@ -215,12 +215,12 @@ With no group active, the standard-cell power is at most 15% of full load.
      - at most 1.37% summed at 1.25 times storm power (own solve)
 
 The standard-cell figures come from the testbench's activity on the routed netlists at TT (run
-``figures-8``): storm over 1,500 cycles of the storm workload, idle over a 2,000-cycle window in
+``figures-9``): storm over 1,500 cycles of the storm workload, idle over a 2,000-cycle window in
 which every slice sleeps at both ends, the timeout scanner sweeps its group table and every slice
 wakes once for a register read. The ratio is 10.9%. Glitch power is not counted, because the
 activity comes from a simulation without cell delays. The slice's drop is its sign-off figure
 (``slice-whole-6``). The sign-off check holds the top's share to 1.9%, and read the top's grid in
-run ``top-rest-3``.
+its whole run ``top-whole-3``.
 
 Scan and test
 -------------

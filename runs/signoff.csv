@@ -17,16 +17,16 @@ rtx_slice,wire_length_um,483902
 rtx_top,bench_ack_merges_per_kcycle,1000
 rtx_top,bench_egress_flits_per_kcycle,1000
 rtx_top,bench_intake_flits_per_kcycle,1000
-rtx_top,cell_area_um2,15376
-rtx_top,core_area_um2,221553
-rtx_top,die_area_um2,222283
-rtx_top,excepted_endpoints,1014
+rtx_top,cell_area_um2,13741.4
+rtx_top,core_area_um2,233571
+rtx_top,die_area_um2,234310
+rtx_top,excepted_endpoints,1020
 rtx_top,exceptions,12
-rtx_top,hold_slack_ns,0.008282
+rtx_top,hold_slack_ns,0.002433
 rtx_top,max_delays_ns,1.06667
 rtx_top,period_ns,1.06667
-rtx_top,power_mw,357.063
-rtx_top,setup_slack_ns,0.037064
-rtx_top,synth_cells,57664
-rtx_top,timed_endpoints,124068
+rtx_top,power_mw,252.415
+rtx_top,setup_slack_ns,0.0255
+rtx_top,synth_cells,59153
+rtx_top,timed_endpoints,124659
 rtx_top,wire_length_um,2.53513e+06

@@ -9,7 +9,7 @@ in ASAP7 at 937.5 MHz, with 66 SRAM macros, on a die of 342.47 x 684.18 um.
 
 ![Routed top level: six slices in a column on the west, the crossbar in the east strip](doc/images/rtx_top_routed.png)
 
-The picture is the routed top of `19e6e9e`, drawn by `make pictures` (`scripts/picture.tcl`) and
+The picture is the routed top of `c625263`, drawn by `make pictures` (`scripts/picture.tcl`) and
 scaled to 500 pixels with ImageMagick. The specification, the port and register reference, the
 integration notes and the design review table are in [doc/](doc/index.rst). Every run named below
 has a row in [runs/runs.csv](runs/runs.csv) and, where it decided something, a record in
@@ -22,10 +22,9 @@ The layout is the re-planned outline, twice as tall as wide (record
 `runs/2026-12-24-outline-replan.rst`), rebuilt on the repaired RTL (record
 `runs/2026-12-25-repaired-layout.rst`). The slice's figures come from its whole sign-off run
 `slice-whole-7` on the files of `6ba9144`, whose slice layout inputs equal those of `debb967`. The
-top's figures come from its layout built from `19e6e9e` and from the top's checks run alone on it,
-group by group (`top-checks-2`, `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1` and the
-constraints audit mode by mode; records `runs/2026-12-25-top-checks-repaired.rst`,
-`runs/2026-12-26-signoff-reruns.rst`). The top has no whole sign-off run on this layout.
+top's figures come from its whole sign-off run `top-whole-3` on its layout built from `c625263`
+(`top-finish-9`), which differs from the layout of `19e6e9e` only in its fill cells (record
+`runs/2026-12-26-top-decap-fill.rst`).
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -37,23 +36,24 @@ constraints audit mode by mode; records `runs/2026-12-25-top-checks-repaired.rst
 | Slice power at storm | recorded | 35.2 mW (estimate), of which the memories 30.4 mW with the 0.5 mW that the limits add to each bank | `slice-whole-7` |
 | Slice routing and layout | no violation | 0 router violations, DRC and LVS pass | `slice-whole-7` |
 | Slice utilization | starts at 54% | 54.2% at the floorplan (cells after scan, taps and macros); 56.0% placed (`scripts/metrics.py`) | `slice-finish-4`, `debb967` |
-| Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +39.1 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-8`, `19e6e9e` |
-| Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-rest-2`, `02b5c5d` |
-| Top sign-off, all modes and corners | SIGNOFF PASS | not reached: no whole run on this layout. Run alone, group by group, every check read passed: size, structure, equivalence, RTL, grid, placement, crossings, macros and LVS (`top-checks-2`); power, DRC, parasitics, electrical, slack (63 of 63) and corners (`top-rest-2`); bench, routing and the drop (`top-rest-3`); levels with the slice's present whole run, and size (`top-levels-1`); goals 4 of 4 (`top-goals-1`). The constraints audit, read mode by mode from one-mode copies of the configuration: exceptions and clocks pass in every mode, and constrained and sdc pass every item except those that compare the modes, which such a copy cannot meet (see Open). The record was not read (excerpts in `runs/signoff/rtx_top.txt`) | `top-rest-2`, `top-rest-3`, `top-levels-1`, `top-goals-1`, `top-func-2`, `top-shift-2`, `top-mbist-2`; `6ba9144`, `6e933bd` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.77% VSS (3.46 and 5.40 mV at 252 mW, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files); both drop items pass, and the check failed only on the pending row, now removed | `top-rest-3`, `02b5c5d` |
-| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items), 59,153 cells | `top-levels-1`, `6ba9144` |
-| Top die area | at most 240,000 um² | 234,310 um² (342.468 x 684.180 um), goal passes | `top-goals-1`, `6ba9144` |
+| Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +37.6 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-9`, `c625263` |
+| Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-whole-3`, `c625263` |
+| Top sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (excerpt in `runs/signoff/rtx_top.txt`) | `top-whole-3`, `c625263` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.77% VSS (3.45 and 5.36 mV, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files of `top-rest-3`, on the same grid and cells) | `top-whole-3`, `c625263` |
+| Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items), 59,153 cells | `top-whole-3` |
+| Top die area | at most 240,000 um² | 234,310 um² (342.468 x 684.180 um), goal passes | `top-whole-3` |
+| Top power at storm | recorded | 252.4 mW (estimate, at TT, each slice at the 35.16 mW of its own run) | `top-whole-3` |
 | Outline | 1.8 to 2.2 times as tall as wide | 342.47 x 684.18 um, 2.0 (`scripts/check_floorplan.py`) | `top-finish-8` |
 | Channels between slices | at most 12 um | 8.1 um | `top-finish-8` |
-| Top hold buffers | only what a report calls for | 6,216 at finish, against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`). The rise lies on the 1,536 intake ends into the slices, which lost 32 ps of hold at FF before repair; a top without the slices' clock delay holds 3,978 (`top-hold-cause-1`, not taken, see Open) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-26-top-hold-cause.rst` |
-| Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | estimates: setup +5.03 ps (SS); hold +13.16 SS, +8.90 TT, +4.20 FF; inside the slices +12.64 ps at FF; from the acknowledgment inputs +18.90 ps at FF | `flat-timing-7`, `19e6e9e` |
+| Top hold buffers | only what a report calls for | 6,216 at finish (`top-finish-9`, the same netlist as `top-finish-8`), against 2,616 before the repairs and 16,083 on the first outline (`scripts/cell_classes.py`). The rise lies on the 1,536 intake ends into the slices, which lost 32 ps of hold at FF before repair; a top without the slices' clock delay holds 3,978 (`top-hold-cause-1`, not taken, see Open) | `top-finish-8`; records `runs/2026-12-24-top-clock-hold.rst`, `runs/2026-12-26-top-hold-cause.rst` |
+| Flat timing of both levels, 3 corners x 3 modes | 0 ps or more | estimates: setup +4.78 ps (SS); hold +13.73 SS, +9.05 TT, +4.22 FF; inside the slices +12.64 ps at FF; from the acknowledgment inputs +18.11 ps at FF | `flat-timing-8`, `c625263` |
 | Egress per child port, intake per slice, acknowledgment merges per slice | 1,000 per 1,000 cycles | 1,000 each | `slice-whole-7` |
 | Mutants caught in the slice | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20, and 2 of each proved equivalent by the command | `slice-whole-7` |
-| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `mutants-top-5`, `802ee02`; `ci-12`, `d12f1ff` |
-| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-7`; `ci-12` |
-| Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst setup +4,156.7 ps SS, worst hold +82.6 SS, +41.3 TT, +19.9 FF ps | `handoff-2`, `6ba9144` |
-| SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-6`, `19e6e9e` |
-| Idle-to-full standard-cell power | at most 15% | 10.9% (idle 11.10 mW over 2,000 cycles, storm 101.43 mW over 1,500 cycles; glitch power left out) | `figures-8`, `19e6e9e` |
+| Mutants caught at the top | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `top-whole-3`, `c625263` |
+| Line and branch coverage | 90% | 100% at both levels, with two stated exclusions | `slice-whole-7`; `top-whole-3` |
+| Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst setup +4,151.8 ps SS, worst hold +82.3 SS, +41.8 TT, +19.7 FF ps | `handoff-3`, `c625263` |
+| SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-9`, `c625263` |
+| Idle-to-full standard-cell power | at most 15% | 10.9% (idle 11.10 mW over 2,000 cycles, storm 101.43 mW over 1,500 cycles; glitch power left out) | `figures-9`, `c625263` |
 | Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS, u_slice2 and u_slice3, estimate) | `figures-8`, `19e6e9e` |
 
 Figures marked as estimates rest on the memories' timing and power views, which are typical only.
@@ -83,43 +83,36 @@ Closed:
   directed bench run or a formal rule that fails on the RTL before its mend (records
   `runs/2026-12-25-slice-mends.rst`, `runs/2026-12-25-bist-start-fabric-reset.rst`,
   `runs/2026-12-25-repaired-layout.rst`; design review row G1).
-- The slice signed off on the repaired RTL: SIGNOFF PASS in every mode and corner
-  (`slice-whole-7`, on the files of `6ba9144`).
+- Both levels signed off on the repaired RTL: SIGNOFF PASS in every mode and corner, the slice in
+  `slice-whole-7` (files of `6ba9144`) and the top in `top-whole-3` (files of `c625263`, with
+  `slice-whole-7` linked for its levels check).
 - The outline twice as tall as wide: the slice on 380 rows with its register files in a column at
   the east end, the top's slices at a 111.8 um pitch, and the floorplan check of both levels in CI.
 - The slice from synthesis to GDS with its LEF and a Liberty view for each corner, each written in
   a session of its own, with setup and hold on the scan inputs, so the top's shift mode times all 24
   slice chain inputs.
-- The top from synthesis to GDS with no router violation, on the repaired RTL (`top-finish-8`).
+- The top from synthesis to GDS with no router violation, on the repaired RTL (`top-finish-9`). Its
+  rows are filled with decap cells first, so 346,635 fill cells take the place of 2.7 million
+  two-site fillers and the sign-off command's database of the top is 0.24 GB instead of 0.77 GB.
+  The command runs its layout jobs side by side only while its memory estimate, which grows with
+  that database, fits the machine, so the whole run now ends in 4.6 hours (record
+  `runs/2026-12-26-top-decap-fill.rst`).
   Hold is repaired once, on global routes whose estimates follow the kit's extraction rules, and
   each slice's clock pin is delayed to the middle of its own tree, so both levels share one mean
   clock arrival (record `runs/2026-12-24-top-clock-hold.rst`). On the repaired slice that delay
-  overshoots: flat timing of `top-finish-8` reads the slices' registers 10.4 ps (FF) and 18.7 ps
+  overshoots: flat timing of `top-finish-8`, with the same netlist and clock tree as
+  `top-finish-9`, reads the slices' registers 10.4 ps (FF) and 18.7 ps
   (SS) behind the top's (record `runs/2026-12-26-top-hold-cause.rst`).
-- The top's checks on the repaired layout, run alone group by group: every check read passed,
-  among them levels with the slice's present whole run, goals, slack in all nine modes and
-  corners, DRC, routing, power and the drop (`top-checks-2`, `top-rest-2`, `top-rest-3`,
-  `top-levels-1`, `top-goals-1`). The idle-to-full power (10.9%) and the summed drop (1.37%) hold
-  on it (`figures-8`).
+- The idle-to-full power (10.9%, `figures-9`) and the summed drop (1.37%, `figures-8` on the
+  same placement and grid) hold on the signed-off layout.
 - The top's grid keeps M7 pairs every 2.176 um over the slices with full V6 arrays (7 x 4 cuts) at
   every crossing with a slice's M6 supply pin, and the bumps stay centred on the die.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlists, SPEF per corner and
   each mode's constraints with a manifest, checks each LEF against its layout and each Liberty view
-  for the scan arcs (`handoff-2`; integration notes, Views delivered).
+  for the scan arcs (`handoff-3`; integration notes, Views delivered).
 
 Open:
 
-- The top is not signed off. No whole top run was made on the repaired layout, because one does
-  not end within the eight hours that a working session allows: the constraints audit of the
-  exceptions check takes about two hours a mode on one thread, after 1.5 hours of timing the nine
-  modes and corners, and the command starts no other layout job while it runs. The checks were
-  therefore run alone, group by group, and the audit mode by mode from one-mode copies of the
-  configuration (record `runs/2026-12-26-signoff-reruns.rst`), which is no sign-off. There
-  exceptions and clocks pass in every mode (`top-func-2`, `top-shift-2`, `top-mbist-2`), and
-  constrained and sdc fail only on the items that compare the modes (scan inputs cut, `scan_en` and
-  `test_mode` held, limits of the other modes, the shortest period), which are judged only in a run
-  that holds all three modes. The top's time-outs are now multiplied by four, since the audit ran
-  out at the doubled limit of 120 minutes in `top-func-1` and `top-shift-1`.
 - The top's hold buffers stand at 6,216 against 2,616 before the repairs. The rise lies on the
   1,536 intake ends from the top's ports into the slices' `res_data` pins, which lost 32 ps of hold
   at FF before repair: 14 ps because the repaired slice closes its intake hold nearer its own mean
@@ -128,11 +121,11 @@ Open:
   load is not the cause: a buffer at that pin (`top-hold-trial-3`) left 6,612. Without the delay at
   the slices' clock pins the top finishes with 3,978 hold buffers, flat timing passing in every
   mode and corner and the sign-off slack check at 63 of 63 (+17.7 ps setup at SS, +2.0 ps hold at
-  FF; `top-hold-cause-1`, `runs/trials/top-no-slice-clock-delay.patch`). It was not taken into this
-  layout, whose checks would all have to be read again (record `runs/2026-12-26-top-hold-cause.rst`).
+  FF; `top-hold-cause-1`, `runs/trials/top-no-slice-clock-delay.patch`). It was not taken: the signed-off
+  layout reads more sign-off slack on the slice's views (+25.5 ps setup, +2.4 ps hold), and every
+  check would have to run again (record `runs/2026-12-26-top-hold-cause.rst`).
 - Surviving mutants of the sign-off's mutant check: in the slice 10, 15, 27, 98, 99 and 105
-  (`slice-whole-7`), and 109 at the top (`mutants-top-5`, on the RTL and bench of `802ee02`, 30 of
-  30 and 19 of 20 caught). Formal rules of their units in `make formal` fail on the replay reader's
+  (`slice-whole-7`), and 109 at the top (`top-whole-3`, 30 of 30 and 19 of 20 caught). Formal rules of their units in `make formal` fail on the replay reader's
   and the egress's mutants (98, 109) and pass on the design; 10 and 105 are proved equivalent, and
   27 only for a stand-in. The tree's rules fail on mutants 15 and 99 and are proved on the design
   by k-induction (`formal-6`, 22 of 22 verdicts as expected; record
@@ -147,7 +140,7 @@ Open:
   buffer streams a replay at one flit a cycle in a copy of the RTL, at an estimated 7,000 cells at the
   top; the design was not changed, since the throughput goals read 1,000 and the layout is closed
   around four entries.
-- The sign-off's DRC draws only some of the die's windows (the slice 51 of 253, the top 483 of 2,415 in `top-rest-2`);
+- The sign-off's DRC draws only some of the die's windows (the slice 51 of 253, the top 483 of 2,415 in `top-whole-3`);
   markers in the rules that stock blocks break too are not judged by it. Windows it did not draw
   were not checked.
 - On the crossbar gate's tree the extracted routes read 14 to 16 ps later than the global routes,
@@ -155,7 +148,8 @@ Open:
   leaves under margin. The scan stage's `scan_en` and `test_mode` buffer trees are replaced by
   placement's repairs. The slices' clock delay buffers are sized at SS only.
 - Release 1.0 is not declared: `make signoff` from a clean checkout and the top's `--release` run
-  wait for the top's whole run.
+  have not been run. On this machine the top's whole run takes 4.6 hours and the slice's about one
+  hour, after both layouts are built.
 
 ## Building
 
