@@ -206,7 +206,7 @@ With no group active, the standard-cell power is at most 15% of full load.
      - 59.52 mW
      - 3.65 mW
      - none
-     - 0.49% and 0.77% (sign-off, each slice as one load); 0.44% and 0.52% (own solve, every cell and
+     - 0.49% and 0.77% (sign-off, each slice as one load); 0.46% and 0.52% (own solve, every cell and
        slice loaded)
    * - Engine
      - 101.43 mW

@@ -123,10 +123,12 @@ Other runs on this layout
 - ``handoff-3`` (``make THREADS=4 handoff``, 184 s): 41 files, both LEFs match their layouts, and
   the shift timing into the 24 slice scan inputs reads worst setup +4,151.8 ps (SS) and worst hold
   +82.3 SS, +41.8 TT and +19.7 FF ps.
-- ``figures-9`` (the parts of ``make figures`` by hand, idle power at one thread): idle 11.102 mW
-  and storm 101.430 mW, a ratio of 10.9%, and SLVT 4.2% of the slice's cells, 16.7% of the top's
-  own and 7.7% overall, all as in ``figures-8``. Both scripts estimate parasitics from placement,
-  which did not change. The picture ``doc/images/rtx_top_routed.png`` was drawn again from this
+- ``figures-9`` (the parts of ``make figures`` by hand, idle power at one thread, 12,703 s):
+  idle 11.102 mW and storm 101.430 mW, a ratio of 10.9%; SLVT 4.2% of the slice's cells, 16.7% of
+  the top's own and 7.7% overall; the summed drop at 1.25 times storm power at most 1.37% (VSS,
+  ``u_slice2`` and ``u_slice3``). All equal ``figures-8``, since the power and drop scripts estimate
+  parasitics from placement, which did not change. Only the top's own solve moved, to 0.46% on VDD
+  (3.21 mV at a clock buffer) against 0.44%, with 0.52% on VSS as before. The picture ``doc/images/rtx_top_routed.png`` was drawn again from this
   layout.
 
 Not run

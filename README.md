@@ -54,7 +54,7 @@ top's figures come from its whole sign-off run `top-whole-3` on its layout built
 | Shift timing into the slices' scan inputs | setup and hold at each of the 24 | checked at every corner; worst setup +4,151.8 ps SS, worst hold +82.3 SS, +41.8 TT, +19.7 FF ps | `handoff-3`, `c625263` |
 | SLVT share of cells | at most 32% | 4.2% slice, 16.7% top, 7.7% overall (`scripts/vt_share.py`) | `figures-9`, `c625263` |
 | Idle-to-full standard-cell power | at most 15% | 10.9% (idle 11.10 mW over 2,000 cycles, storm 101.43 mW over 1,500 cycles; glitch power left out) | `figures-9`, `c625263` |
-| Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS, u_slice2 and u_slice3, estimate) | `figures-8`, `19e6e9e` |
+| Summed static drop of top and slice at 1.25 times storm power | at most 3% | own solve of both levels: at most 1.37% (VSS, u_slice2 and u_slice3, estimate) | `figures-9`, `c625263` |
 
 Figures marked as estimates rest on the memories' timing and power views, which are typical only.
 The constraints stand in for the memories' slow and fast corners with cell-delay derates of 1.10 and
@@ -103,8 +103,8 @@ Closed:
   overshoots: flat timing of `top-finish-8`, with the same netlist and clock tree as
   `top-finish-9`, reads the slices' registers 10.4 ps (FF) and 18.7 ps
   (SS) behind the top's (record `runs/2026-12-26-top-hold-cause.rst`).
-- The idle-to-full power (10.9%, `figures-9`) and the summed drop (1.37%, `figures-8` on the
-  same placement and grid) hold on the signed-off layout.
+- The idle-to-full power (10.9%) and the summed drop (1.37%) hold on the signed-off layout
+  (`figures-9`).
 - The top's grid keeps M7 pairs every 2.176 um over the slices with full V6 arrays (7 x 4 cuts) at
   every crossing with a slice's M6 supply pin, and the bumps stay centred on the die.
 - `make handoff` writes each level's GDS, LEF, Liberty per corner, netlists, SPEF per corner and
