@@ -706,7 +706,7 @@ pins.
 
 VDD and VSS bumps alternate in both directions on a 50 um grid over the whole die. Along the M9
 straps the grid is centred on the die. Across them each bump is centred between a VDD and a VSS
-strap. On the die of 342.3 x 684.2 um this gives 7 columns by 14 rows, 49 bumps for each rail. Each
+strap. On the die of 342.5 x 684.2 um this gives 7 columns by 14 rows, 49 bumps for each rail. Each
 bump is modelled as a 16 um square landing pad that connects only to its own rail's M9 straps under
 it, and the analysis feeds those straps at points every 2 um along the pad. This is an assumption of
 the analysis, not a drawn shape. ``scripts/power_bumps.py`` writes the points from the top's layout
