@@ -19,7 +19,7 @@ back_end_inputs = flow/$(1)/config.tcl constraints/$(1).sdc constraints/$(1)_fun
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice gds-slice abstract-slice \
   synth-top floorplan-top place-top cts-top route-top finish-top gds-top abstract-top \
-  ci-flow equiv-slice early check-floorplan check-floorplan-fails check-floorplan-top check-floorplan-top-fails pictures \
+  ci-flow equiv-slice early check-floorplan check-floorplan-fails check-floorplan-top check-floorplan-top-fails check-bumps check-bumps-fails pictures \
   ci ci-function flat-timing signoff figures FORCE
 .DELETE_ON_ERROR:
 
@@ -257,14 +257,12 @@ figures: $(TOP)/rtx_top.gds $(SLICE)/rtx_slice.gds
 
 # Whole sign-off from a clean checkout
 # Both levels go to GDS and their views; the committed bump sources must be those of the
-# top's grid, the header line with its command aside. The sign-off command then judges
-# the slice and the top, and flat timing, the scan and four-state simulations and the own
-# figures follow. Every part runs, and the target fails if any part failed.
+# top's grid. The sign-off command then judges the slice and the top, and flat timing,
+# the scan and four-state simulations and the own figures follow. Every part runs, and
+# the target fails if any part failed.
 signoff: $(TOP)/abstract/rtx_top.lef $(SLICE)/abstract/rtx_slice.lef $(TOP)/rtx_top.gds $(SLICE)/rtx_slice.gds
 	@failed=""; \
-	python3 scripts/power_bumps.py --def $(TOP)/place.def -o build/rtx_top/power.toml \
-	  && cmp -s <(tail -n +2 build/rtx_top/power.toml) <(tail -n +2 signoff/rtx_top.power.toml) \
-	  || { echo "signoff/rtx_top.power.toml differs from the top's grid: write it with scripts/power_bumps.py"; failed="$$failed bumps"; }; \
+	$(MAKE) --no-print-directory check-bumps || failed="$$failed bumps"; \
 	signoff run signoff/rtx_slice.toml || failed="$$failed slice"; \
 	signoff run signoff/rtx_top.toml || failed="$$failed top"; \
 	for goal in flat-timing scan-sim-slice scan-sim-top xcheck figures; do \
@@ -312,6 +310,28 @@ check-floorplan-top-fails: $(TOP)/place.odb
 	  echo "check-floorplan-top passed a bad outline"; exit 1; \
 	else grep "FAIL outline" $(TOP)/check_bad.log || { cat $(TOP)/check_bad.log; echo "the outline line did not fail"; exit 1; }; \
 	  echo "check-floorplan-top rejected the bad outline as it should"; fi
+
+# Bump sources of the top's drop analysis
+# The committed table must be the one that the top's grid gives, the header line with its
+# command aside. The bumps follow the die, whose width follows the slice's, and the
+# slice's width follows its cell area: a change to the RTL can move them.
+BUMPS_TABLE := signoff/rtx_top.power.toml
+check-bumps: $(TOP)/place.odb
+	@python3 scripts/power_bumps.py --def $(TOP)/place.def -o $(TOP)/power.toml
+	@if cmp -s <(tail -n +2 $(TOP)/power.toml) <(tail -n +2 $(BUMPS_TABLE)); then \
+	  echo "check-bumps: $(BUMPS_TABLE) is the table of the top's grid"; \
+	else diff <(tail -n +2 $(TOP)/power.toml) <(tail -n +2 $(BUMPS_TABLE)) | head -20; \
+	  echo "check-bumps: FAIL $(BUMPS_TABLE) differs from the top's grid;" \
+	    "write it with python3 scripts/power_bumps.py --def $(TOP)/place.def -o signoff/rtx_top.power.toml"; \
+	  exit 1; fi
+
+# Show that the bump check fails on a table with one source point moved off the straps
+check-bumps-fails: $(TOP)/place.odb
+	@sed -f tests/cases/power_table_moved_point.sed signoff/rtx_top.power.toml > $(TOP)/power_bad.toml
+	@if $(MAKE) --no-print-directory check-bumps BUMPS_TABLE=$(TOP)/power_bad.toml > $(TOP)/check_bumps_bad.log 2>&1; then \
+	  cat $(TOP)/check_bumps_bad.log; echo "check-bumps passed a bad table"; exit 1; \
+	else grep "FAIL" $(TOP)/check_bumps_bad.log || { cat $(TOP)/check_bumps_bad.log; echo "the check did not fail on the table"; exit 1; }; \
+	  echo "check-bumps rejected the bad table as it should"; fi
 
 # Show that the check fails on a bad input
 check-floorplan-fails: $(SLICE)/place.odb

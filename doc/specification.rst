@@ -710,7 +710,10 @@ strap. On the die of 342.5 x 684.2 um this gives 7 columns by 14 rows, 49 bumps 
 bump is modelled as a 16 um square landing pad that connects only to its own rail's M9 straps under
 it, and the analysis feeds those straps at points every 2 um along the pad. This is an assumption of
 the analysis, not a drawn shape. ``scripts/power_bumps.py`` writes the points from the top's layout
-into the sign-off configuration, so they follow the straps when the grid changes.
+into the sign-off configuration, so they follow the straps when the grid changes. The die's width
+follows the slice's, which follows the slice's cell area, so a change to the RTL can move the bumps:
+``make check-bumps``, run on every landing and by ``make signoff``, fails when the committed points
+differ from those that the top's placed layout gives.
 
 The slices stand 111.8 um apart on a 50 um bump grid, so each slice sits at its own offset from the
 bumps, and the package may place its grid off the die's centre. The top's drop must therefore stay

@@ -173,6 +173,7 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms
 | `make handoff` | the hand-off views of both levels with a manifest, in `build/handoff` |
 | `make formal` | proofs with the open tools of mutant equivalence and of the rules of the replay reader, the window, the minimum tree and the bridge's core reset (about 12 minutes) |
 | `make check-floorplan-top` | holds the top's placed layout to its outline, strip, channel and pin targets |
+| `make check-bumps` | compares the committed bump sources of the top's drop check with those that the top's placed layout gives (`scripts/power_bumps.py`) |
 
 The stages hash their inputs, so a stage runs again only when the content of an input changes.
 Outputs go to `build/`. Sign-off runs from the repository's root, for example
@@ -184,5 +185,6 @@ The test command is `.ci/run`. It runs the sign-off command's function checks on
 (design, testbench and coverage, and mutants at the top), the slice's flow through placement, the equivalence
 check, the floorplan check and its rejection of a bad input, the top's layout through placement
 with its floorplan check (the outline between 1.8 and 2.2 times as tall as wide) and that check's
-rejection of the first outline, the top's synthesis and the early sign-off of both levels, and
-prints the number of steps passed and failed.
+rejection of the first outline, the comparison of the committed bump sources with the top's grid
+and its rejection of a table with one point moved, the top's synthesis and the early sign-off of
+both levels, and prints the number of steps passed and failed.
