@@ -206,7 +206,7 @@ With no group active, the standard-cell power is at most 15% of full load.
      - 59.52 mW
      - 3.65 mW
      - none
-     - 0.49% and 0.77% (sign-off, each slice as one load); 0.46% and 0.52% (own solve, every cell and
+     - 0.49% and 0.76% (sign-off, each slice as one load); 0.46% and 0.52% (own solve, every cell and
        slice loaded)
    * - Engine
      - 101.43 mW
@@ -219,8 +219,10 @@ The standard-cell figures come from the testbench's activity on the routed netli
 which every slice sleeps at both ends, the timeout scanner sweeps its group table and every slice
 wakes once for a register read. The ratio is 10.9%. Glitch power is not counted, because the
 activity comes from a simulation without cell delays. The slice's drop is its sign-off figure
-(``slice-whole-6``). The sign-off check holds the top's share to 1.9%, and read the top's grid in
-its whole run ``top-whole-3``.
+(``slice-whole-6``). The sign-off check holds the top's share to 1.9%. It read the top's grid in
+its whole run ``top-whole-3`` and again, on the bump table written from the present die, in
+``top-ir-4``, whose figures the table gives; the own solve on that table (``figures-10``) equals
+``figures-9``.
 
 Scan and test
 -------------
