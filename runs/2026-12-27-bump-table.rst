@@ -2,7 +2,8 @@ The top's bump table and make signoff
 =====================================
 
 Runs ``bumps-1``, ``slice-finish-5``, ``top-finish-10``, ``slice-whole-8``, ``top-ir-4``,
-``figures-10``, ``flat-timing-9``, ``scan-slice-2``, ``scan-top-2``, ``xcheck-6``.
+``figures-10``, ``flat-timing-9``, ``scan-slice-2``, ``scan-top-2``, ``xcheck-6``,
+``clean-signoff-1``, ``ir-power-probe-1`` and ``ci-14``.
 
 Fault
 -----
@@ -19,8 +20,7 @@ Both levels were built again into an empty build folder (``slice-finish-5``, ``t
 Their final slack, cell and fill counts equal those of ``slice-finish-4`` and ``top-finish-9``.
 The table written from this top differs from the committed one in 126 lines: seven VSS pads lose
 the M9 strap at x = 63.40 um and seven others take the one at x = 128.92 um, 63 points each way.
-The VDD points
-and the point counts (6,615 VDD, 6,552 VSS) are the same.
+The VDD points and the point counts (6,615 VDD, 6,552 VSS) are the same.
 
 The committed table was written at ``209a03b`` and not again since. A clean clone of ``209a03b``
 was built through its power grid (``bumps-1``): its slice is 217.890 um wide at 32,946 synthesis
@@ -75,3 +75,55 @@ Runs on the new table
 - ``flat-timing-9``: all nine modes and corners pass, setup +4.78 ps at SS and hold +4.22 ps at FF,
   as ``flat-timing-8``. ``scan-slice-2`` (4 of 4 chains), ``scan-top-2`` (33 of 33) and
   ``xcheck-6`` pass.
+
+make signoff from a clean checkout
+----------------------------------
+
+``clean-signoff-1``: ``make signoff`` in a fresh clone of ``cf05cde`` with an empty build folder,
+under ``env -i`` with an empty HOME, from 13:25. The layouts that it built are byte-equal to
+``slice-finish-5`` and ``top-finish-10`` (SHA-256 of both levels' ``finish.v`` and the top's
+``finish.def``). Its parts:
+
+- ``check-bumps``: the committed table is that of the top's grid.
+- The slice's whole run, to 13:52: SIGNOFF PASS, 28 passed; not applicable lock, frozen, antenna,
+  rebuilt, levels and faults. The lock check has nothing to compare in such a clone; it passed in
+  ``slice-whole-8`` in the working tree. Record 17 of 17.
+- The top's whole run, 13:52 to 16:10 (8,271 s), with no -j option: SIGNOFF PASS,
+  29 passed; not applicable lock, frozen, antenna, rebuilt and faults. Setup +25.5 ps at SS and
+  hold +2.4 ps at FF; drop 0.49286% VDD and 0.764% VSS on the new table; mutants 30 of 30 and 19 of
+  20; constrained 26 of 26 and sdc 30 of 30; levels 1 of 1 on the slice's run of the same call;
+  record 18 of 18.
+- Flat timing, both scan flushes and the four-state check pass, with the figures of
+  ``flat-timing-9``, ``scan-slice-2``, ``scan-top-2`` and ``xcheck-6``.
+- The own figures, 16:13 to 17:26: idle-to-full 10.9% and the SLVT share pass, and the summed drop
+  fails. The top's own solve in ``scripts/ir_drop.py`` read a total power of 6.57e13 W (Sequential
+  internal 2.38e13 W and Clock internal 4.19e13 W, against 0.0181 W and 0.00434 W in
+  ``figures-10``), so it printed a summed drop of 1,071,539,887,674% and the drop maps failed with
+  it. ``make signoff`` ended with ``signoff: failed: figures`` and exit 1 after 14,435 s.
+
+So ``make signoff`` from a clean checkout still fails, now on the own figures and not on the bumps.
+
+The top's own power in the drop script
+--------------------------------------
+
+``ir-power-probe-1``: the top's part of ``scripts/ir_drop.py`` ran 20 times more on the same inputs,
+with the slice's results kept. The runs were up to six side by side at 2 to 8 threads, in the
+login environment and with an empty one. Scratch copies of ``scripts/ir_drop.tcl``, not committed,
+set the M8 and M9 resistance after the parasitic estimate or after the power report, or added an
+activity report. Each run was stopped once its power report was written, and one was stopped
+before that. Of the 19 reports, the Sequential group's internal power reads 0.0181 W in 5, 0.0236 W
+in 3, and from 0.0597 W to 2.78e29 W in the other 11. Every environment and every variant gave both
+sane and wrong figures. The Clock group's internal power moves with it, while the switching and
+leakage figures stay the same. The cause was not found.
+
+The same inputs and commands give different power, so the top's own solve and the summed drop are
+not repeatable. ``figures-9`` and ``figures-10`` read 0.46% on VDD where ``figures-8`` read 0.44%,
+which may be the same effect. ``scripts/idle_power.py`` reads the same activity file in the same
+way except for the supply settings, and gave 11.102 mW and 101.430 mW in each of its runs here.
+The sign-off command's own drop check does not use this script. It read the same drop on both
+runs of the new table.
+
+Excerpts of both levels' runs are in ``runs/signoff/``. The first start of ``.ci/run`` on
+``d2b312c`` beside the top's DRC and mutant jobs was stopped by a memory watchdog when the
+machine's free memory fell to 2 GB; ``ci-14`` is the second start, from 15:11, which passed 11 of 11
+steps with free memory at 6 GB at its lowest.
