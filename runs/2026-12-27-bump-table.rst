@@ -35,7 +35,7 @@ points, since every one of them still lies on a strap of its rail.
 Fix
 ---
 
-- ``b5ffea3``: the table is written again with its committed command from the present layout, and
+- ``022ddbc``: the table is written again with its committed command from the present layout, and
   the specification gives the present die.
 - ``cf05cde``: ``make check-bumps`` writes the table from the top's placed layout and fails, naming
   the command, when the committed one differs; ``make signoff`` runs it in place of its own
@@ -59,7 +59,7 @@ Runs on the new table
 
      * - Rail
        - ``top-whole-3`` (table of ``209a03b``)
-       - ``top-ir-4`` (table of ``b5ffea3``)
+       - ``top-ir-4`` (table of ``022ddbc``)
      * - VDD
        - 0.49%, 3.45 mV
        - 0.49286%, 3.45 mV at ``clkbuf_4_1__f_clk``

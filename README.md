@@ -25,7 +25,7 @@ The layout is the re-planned outline, twice as tall as wide (record
 top's figures come from its whole sign-off run `top-whole-3` on its layout built from `c625263`
 (`top-finish-9`), which differs from the layout of `19e6e9e` only in its fill cells (record
 `runs/2026-12-26-top-decap-fill.rst`). Its drop figures come from `top-ir-4`, the drop check run
-again on the bump table of `b5ffea3`, written from the present die (record
+again on the bump table of `022ddbc`, written from the present die (record
 `runs/2026-12-27-bump-table.rst`).
 
 | Target | Required | Measured | Run, commit |
@@ -41,7 +41,7 @@ again on the bump table of `b5ffea3`, written from the present die (record
 | Top setup and hold after routing (flow's figures at SS and FF) | 0 ps or more | +37.6 ps, +4.2 ps (estimates, on the slice's Liberty views), 0 router violations | `top-finish-9`, `c625263` |
 | Top setup and hold (sign-off, every mode and corner) | 0 ps or more | +25.5 ps at SS, +2.4 ps at FF (estimates, on the slice's Liberty views); slack 63 of 63 items pass | `top-whole-3`, `c625263` |
 | Top sign-off, all modes (func, shift, mbist) and corners (SS, TT, FF) | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable (excerpt in `runs/signoff/rtx_top.txt`); again from a clean checkout in `clean-signoff-1` on the new bump table (29 passed, the lock check not applicable in that clone), with the same figures | `top-whole-3`, `c625263`; `clean-signoff-1`, `cf05cde` |
-| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.76% VSS (3.45 and 5.35 mV, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files) | `top-ir-4`, `b5ffea3` |
+| Top static drop at storm power (sign-off) | at most 1.9% (the top's share) | 0.49% VDD, 0.76% VSS (3.45 and 5.35 mV, estimates; maps `doc/images/ir_rtx_top_*.png` drawn from the check's voltage files) | `top-ir-4`, `022ddbc` |
 | Top cells at synthesis | at most 1.5 x 57,000 | passes (2 of 2 items), 59,153 cells | `top-whole-3` |
 | Top die area | at most 240,000 um² | 234,310 um² (342.468 x 684.180 um), goal passes | `top-whole-3` |
 | Top power at storm | recorded | 252.4 mW (estimate, at TT, each slice at the 35.16 mW of its own run) | `top-whole-3` |
